@@ -1,0 +1,431 @@
+Nisava-HSD specification
+========================
+
+Nisava-HSD decodes the chromatic-confocal hyperspectral stream of an area
+confocal camera. The 2048 x 1536 sensor carries a 4 x 4 spectral mosaic,
+so every 4 x 4 superpixel holds 16 bands, and its four taps each send a
+stripe of 512 columns. Each stripe enters a lane, which corrects,
+corner-turns, co-registers and peak-fits it. The top merges the four
+lanes, maps both peaks of every point to height through a calibration
+curve, forms the thickness between them and sends one 64-bit word per
+point. The block is built in IHP SG13G2 as four copies of one hardened
+lane partition (``hsd_lane``) around a top level (``hsd``), and closes
+timing at 116 MHz at the slow corner (1.08 V, 125 C).
+
+The ports, registers and result word are in :doc:`interface`. This page
+gives the function bit by bit, the rates, the clocking and the floorplan.
+
+Geometry
+--------
+
+Sensor row ``y`` and column ``x`` hold band ``b = 4 * (y mod 4) + (x mod 4)``.
+Lane K receives columns ``512 K`` to ``512 K + 511``. Within a lane we name
+rows by strip ``s = y / 4`` and row in strip ``r = y mod 4``, and columns by
+lane column ``c = (x mod 512) / 4`` (0 to 127) and column in superpixel
+``j = x mod 4``. The superpixel (s, c) is the 4 x 4 block of strip s and lane
+column c. Its stack is its 16 corrected samples, band ``b = 4 r + j`` at
+row r and column j.
+
+A frame is ``16 * BLOCKS`` rows, so it always holds a whole number of
+4-strip groups. We keep frames to that grain because the corner turn and
+the edge link address their ring slot by ``s mod 4`` (see below): with a
+frame length that is a multiple of four strips, strip 0 of the next frame
+lands in the slot that the current frame left four strips earlier, never
+in a slot that is still being read.
+
+Correction
+----------
+
+Each pixel ``p`` (12 bits) of band b in lane K is corrected as
+
+``sample = min(65535, (max(p - DARK[K][b], 0) * GAIN[K][b]) >> 8)``
+
+where the product is taken to its full 28 bits before the shift. GAIN is
+unsigned with eight fraction bits, so ``0x0100`` passes the pixel
+unchanged and gains up to 255.996 can be set. The 16-bit sample leaves
+room for the gain that the dimmest bands of a chromatic-confocal source
+need.
+
+Corner turn
+-----------
+
+Four samples of one superpixel row make a 64-bit word, sample j in bits
+``16 j + 15`` to ``16 j``. The word of row y, lane column c goes to bank
+``y mod 4`` at address ``{s mod 4, c}`` (2 + 7 bits). Each bank is a
+512 x 64 single-port macro, and bank r holds row r of every strip in a
+ring of four strips, so the four banks are exactly full. The stack of
+superpixel (s, c) is word ``{s mod 4, c}`` of all four banks and is read in
+one ``clk_core`` cycle.
+
+A lane receives one word every four ``clk_core`` cycles and must read two
+stacks every 16 cycles (see Rates), so a bank is busy in six of every 16
+cycles. The schedule is fixed. ``p`` is the superpixel phase, a 4-bit count
+of ``clk_core`` cycles that is 0 in reset and counts from the first edge
+after ``rst_core_n`` rises. Every 16-cycle period has four write slots, one
+in each quarter, and two read slots whose data is captured in time for a
+``clk_half`` edge. The packer's word waits in a one-word buffer for the next
+write slot, whatever the phase of the tap's start of frame, so a write
+never displaces a read. A word waits at most four cycles, and the next word
+comes four cycles after the last at the earliest, so the buffer never
+overflows.
+
+The macro's clock-to-output is 6.42 to 6.56 ns at the slow corner (about
+6.8 ns with 5% OCV and a real clock slew). A stack is therefore captured in
+a 256-bit ``clk_core`` register placed along the banks' pin rows, on the
+banks' own clock branch, which leaves about 1.2 ns. The ``clk_half`` window
+then loads that register one ``clk_core`` cycle later. Capturing straight
+into ``clk_half`` flops would leave 0.58 ns before skew.
+
+Strip sequencing
+----------------
+
+A strip is processed from strips s - 1 and s while strip s + 1 is written,
+and the fourth ring slot gives one strip of slack. The sequencer in the top
+starts each strip in all four lanes together. A lane pulses
+``stat_strip_done`` when the last word of a strip is in its bank and its
+column-127 word has gone to its east neighbour. Once all four lanes have
+written strip s of the frame, the sequencer pulses ``seq_start`` (with
+``seq_first`` for strip 0) in the last cycle of a period (``p = 15``), and
+every lane starts strip s in the next period. The lanes therefore process
+every strip in lockstep and their results change together.
+
+A frame starts when all four taps have shown its start of frame, the last
+at most 1,024 cycles after the first. A lane needs 2,048 cycles to write a
+strip, so no lane can finish strip 0 of a frame before the frame is
+accepted. The bound follows from the ring. While strip s - 1 is processed
+(it starts once the latest lane has written it), the earliest lane must not
+yet overwrite row 0 of strip s - 2. It begins that strip 4,096 cycles after
+it began strip s - 1 plus the latest lane's lag, and it overtakes the read
+of lane column c after ``4,096 - lag - 18 - 12 c`` cycles (the read walks
+16 cycles per column, the write 4). At c = 127 that leaves about 2,550
+cycles of skew, so 1,024 leaves a margin of 2.5 times. Beyond the bound the
+frame is dropped in all lanes, ``STATUS.SKEW_ERR`` is set, and the
+sequencer waits for the next four starts of frame. The lanes keep writing
+their rings meanwhile, which is harmless.
+
+The sequencer counts, for each lane, the strips that it has written and the
+sequencer has not yet started. These counts are cleared when a frame is
+accepted. Each strip start takes one from every count. A frame ends after
+``4 * BLOCKS`` strip starts, and the next accepted frame starts at once, so
+frames stream back to back with no lost period. A misplaced start of frame
+ends the frame in progress at once, and ``CTRL.ENABLE`` low holds the
+sequencer idle.
+
+Lane seams
+----------
+
+Lane column 0 of lanes 1 to 3 needs the stacks of lane column 127 of the
+lane to its west. Each lane sends every corrected word that it writes at
+lane column 127 (one word per row, every 512 cycles) over the edge link
+with its address ``{s mod 4, r}``. The east neighbour keeps these words in a
+16-word ring of flops, as deep as the bank ring. Lane 0 (``edge_west``
+low) uses its own stack (s, 0) in place of the missing (s, -1).
+
+Co-registration
+---------------
+
+Point (s, c) lies on the corner shared by superpixels (s - 1, c - 1),
+(s - 1, c), (s, c - 1) and (s, c). Call their stacks UL, UR, DL and DR. For
+strip 0 of a frame, UL and UR are replaced by DL and DR. For lane column 0,
+DL and UL come from the edge ring of strip s and s - 1, or from DR and UR
+in lane 0.
+
+The sample of band ``b = 4 r + j`` sits at the centre of its pixel, so the
+corner lies ``3.5 - r`` pixels above the centre in the lower superpixel row
+and ``3.5 - j`` pixels left of it in the right column, of a pitch of four.
+The weights of the lower row and the right column are therefore
+``wr = 7 - 2 r`` and ``wc = 7 - 2 j`` eighths, and the band value is
+
+``hU = (8 - wc) * UL[b] + wc * UR[b]``
+
+``hD = (8 - wc) * DL[b] + wc * DR[b]``
+
+``v[b] = ((8 - wr) * hU + wr * hD + 32) >> 6``
+
+with every sum taken in full (22 bits before the shift), so ``v[b]`` never
+exceeds 65535. A lane has ``INTERPOLATORS`` interpolators (n, 2 to 4), each
+working out one band per ``clk_half`` cycle, so the 16 bands of a point take
+16 / n cycles.
+
+Peak fit
+--------
+
+Band i (1 to 14) is a local maximum when ``v[i] > v[i-1]``,
+``v[i] >= v[i+1]`` and ``v[i] >= PEAK_MIN``. Bands 0 and 15 never count,
+since a three-point fit needs both neighbours. Of the local maxima, the two
+with the largest values are kept, the lower band index winning a tie. They
+are then put in order of band index: peak 0 is the lower one. With one
+local maximum only peak 0 is found, and with none neither is.
+
+For a peak at band i, with ``a = v[i-1]``, ``m = v[i]`` and ``e = v[i+1]``,
+the fit is the vertex of the parabola through the three points. With
+``D = 2 m - a - e`` (at least 1) and ``N = |e - a|`` (at most D), the offset
+in 64ths of a band is ``q = floor(32 N / D)`` (0 to 32), and the position is
+``64 i + q`` if ``e >= a`` and ``64 i - q`` otherwise. Positions therefore
+lie in 33 to 928 and fit 10 bits, which is the calibration address. Each
+peak has its own radix-2 divider, which produces the six bits of q in six
+``clk_half`` cycles. Both dividers finish within the 16 / n cycles of a
+point (8 at n = 2; from n = 3 on a radix-4 divider is needed).
+
+The lane result register holds ``res_valid``, ``res_first`` (point (0, 0)
+of the frame), ``res_tag`` (s mod 4), the two found flags and the two
+positions, 26 bits. A position that was not found is 0. It loads at the
+``clk_half`` edge that ends ``p = 15`` and holds for the whole next
+period. ``res_valid`` is high for exactly one period per point.
+
+Merge, calibration and thickness
+--------------------------------
+
+The merge runs on ``clk_qtr``, whose edges end ``p = 3, 7, 11, 15``. Lane k
+is read in slot k of each round, at the edge that ends ``p = 4 k + 3``, from
+the result that all lanes loaded at the end of the previous period. The
+path from a lane result register through the lane select into the merge
+register is a single ``clk_half`` cycle. A round is written only if all four
+results are valid and their tags agree. If some are valid and the round
+does not qualify, it is dropped and ``STATUS.TAG_ERR`` is set.
+
+Each merged point reads both calibration macros at its two positions, one
+macro per peak, so both are read in every ``clk_qtr`` cycle while the
+decoder runs. ``HEIGHT0`` and ``HEIGHT1`` are bits 19 to 0 of the words
+read, or 0 for a peak that was not found. With both peaks found,
+
+``t = (|HEIGHT1 - HEIGHT0| * INDEX) >> 12``
+
+and ``THICKNESS`` is t, or ``0xFFFFF`` with ``CLIPPED`` set when t does not
+fit 20 bits. Otherwise ``THICKNESS`` and ``CLIPPED`` are 0.
+
+Output
+------
+
+The output FIFO holds 16 words of 64 bits. It is written on ``clk_qtr`` and
+read on ``clk_half``, two synchronous clocks of one source, so its pointers
+cross with single-cycle checks and no synchronizer. The result port is on
+``clk_half``, and ``out_clk`` is ``clk_half`` itself, forwarded through a
+buffer, so the frame-store controller samples on the edge that launched the
+data one cycle earlier.
+
+Points arrive at one per ``clk_qtr`` cycle, which is one per two
+``out_clk`` cycles. While ``out_ready`` is low the FIFO gains one word every
+two cycles, and while it is high it loses one word every two cycles. A
+stall of L cycles therefore needs L / 2 entries and L cycles of ready to
+drain. One entry is kept for the output register and one for the
+write-to-read latency, which gives the guarantee of 28 cycles (14 entries)
+in :doc:`interface`. That is 483 ns, well beyond an SDRAM refresh of the
+frame store (precharge, then an auto-refresh of one ``tRC`` of 63 ns; see
+*SDRAM Controller Operation Timing*, section "SDRAM initialization module").
+
+Rates
+-----
+
+A tap delivers at most one pixel per ``clk_core`` cycle, so a lane receives
+one superpixel every 16 cycles and must finish one point every 16
+``clk_core`` cycles, which is 8 ``clk_half`` cycles (16 / n with n = 2). The
+four lanes then give one point per ``clk_qtr`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - points per second
+     - 116.0 MHz / 4 = 29.0 M
+   * - points per frame
+     - 512 x 384 = 196,608
+   * - frame rate
+     - 147.5 frames/s against the required 147 (0.34% margin)
+   * - testbench goal
+     - 28,901,376 points/s (512 x 384 x 147)
+
+The margin is 0.34%, so neither a strip boundary nor a frame boundary may
+cost a period while the taps stream without gaps. The sequencer starts the
+next strip in the period after the last lane's strip is written, and every
+stage sustains one point per period.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - what it runs
+   * - ``clk_core``
+     - 8.62 ns
+     - port, south centre
+     - taps, correction, packing, bank schedule, banks, stack capture, edge link, sequencer, lane configuration
+   * - ``clk_half``
+     - 17.24 ns
+     - divider, 2:1
+     - window, interpolators, peak fit, lane result, FIFO read, result port
+   * - ``clk_qtr``
+     - 34.48 ns
+     - divider, 4:1
+     - merge, calibration, thickness, FIFO write
+   * - ``hclk``
+     - 20.0 ns
+     - port, north centre, asynchronous
+     - AHB-Lite slave and registers
+   * - ``out_clk``
+     - 17.24 ns
+     - ``clk_half`` forwarded
+     - reference of the result stream
+
+The divider ``hsd_clocks`` sits at the south centre. Its counter is
+``p[1:0]``. It drives the enables of three clock gates of one cell type
+(``sg13g2_slgcp_1`` behind ``hsd_clock_gate``): ``clk_core``'s is always
+open, ``clk_half``'s passes the edges that end odd p and ``clk_qtr``'s the
+edges that end ``p[1:0] = 3``. The three roots leave through the same cell,
+so they are within a few tens of picoseconds of each other at every corner.
+The divided clocks are pulses half a ``clk_core`` period wide (25% and
+12.5% duty), defined as generated clocks with ``-edges`` on the gate
+outputs. With ``test_mode`` high the gates' test enable holds all three
+open, which bypasses the divider for scan shift at 25 MHz.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer on ``clk_core``, whose output is ``rst_core_n``. ``p`` counts
+from the next edge. ``rst_half_n`` and ``rst_qtr_n`` are released by
+``clk_core`` registers at the edges that end ``p = 2`` and ``p = 6`` of the
+first period (the third and seventh edges after ``rst_core_n`` rises). The
+divided clock does not tick on those edges, so each release path has a full
+``clk_core`` cycle to its first active edge. Counted from the ``clk_core`` edge after
+``rst_n`` rises as edge 1, the first ``clk_half`` edge is edge 4, the first
+``clk_qtr`` edge edge 6, and the domains are active from edges 3, 6 and 10.
+
+With ``test_mode`` high every generated reset is taken from ``rst_n``
+directly, so a pattern shifted through the synchronizer never resets the
+design. The lanes receive ``rst_core_n`` and ``rst_half_n`` from the top as
+timed inputs and hold no synchronizer, so all four leave reset together.
+
+``hresetn`` resets the AHB side. ``rst_n`` is also synchronized on ``hclk``,
+so the bridge knows the state of the decoder even while ``clk_core`` is
+stopped, and ``hresetn`` is synchronized on ``clk_core`` and ``clk_qtr``.
+Both ends of every handshake between ``hclk`` and the ratio clocks are reset
+by either reset. The hclk end marks its far side as unavailable from the
+assertion of either reset until the far side's own release has come back
+through a synchronizer, and an access in that time gets an ERROR response.
+The minimum reset length of 80 ns is four ``hclk`` periods: it lets the
+``hclk`` synchronizer see ``rst_n`` with a whole cycle to spare, and it is
+over nine ``clk_core`` periods and two ``clk_qtr`` periods.
+
+Bridge
+------
+
+``hsd_config_bridge`` carries each coefficient write to the ``clk_core``
+side and each calibration access to the ``clk_qtr`` side with a four-phase
+request and acknowledge. The address and data are held in ``hclk`` registers
+while the request is high, so the far side samples them only after its
+synchronized request, which makes them qualified by that synchronizer. Read
+data comes back the same way. Status events (skew, misplaced start of
+frame, tag and FIFO overflow) cross to ``hclk`` as toggles through
+two-stage synchronizers and set their sticky bits there. ``CTRL.ENABLE``
+crosses through two-stage synchronizers into ``clk_core`` and ``clk_qtr``,
+and ``FRAME``, ``PEAK_MIN`` and ``INDEX`` are copied on the synchronized
+rising edge of ``ENABLE``, so they are qualified by it.
+
+Floorplan
+---------
+
+The outline is a strip between the sensor receiver (south) and the
+frame-store controller (north), with the lanes in a row and the top's logic
+and macros in the centre. From west to east it holds lane 0, a 30 um
+channel, lane 1, the centre, lane 2, a channel and lane 3.
+
+A lane's 2 x 2 array of banks fixes its width. A 512 x 64 macro is
+784.48 x 191.34 um, so two side by side with halos come to about 1,630 um.
+The lanes' utilization of 53% then fixes their height. With about
+400,000 um\ :sup:`2` of standard cells and four macros of
+150,102 um\ :sup:`2`, a lane core is about 1,630 x 1,160 um and the die
+about 7.5 x 1.3 mm, nearer 5.8:1 than 5:1. A 5:1 strip of that width would
+need the lanes at 44.5%, so 53% governs. The outline comes nearer 5:1 if the
+lanes need more cells. The figures are updated from each synthesis in
+``runs/``.
+
+The banks sit at the lane's north and south edges, the south pair flipped
+(MX) so that every bank faces its pins, which all lie on Metal2 along one
+long edge, towards a central logic band of about 1,600 x 750 um. Data flows
+north through that band: input and correction at the south, the bank
+schedule in the middle, the stack capture registers along each bank's pin
+row, and the interpolators and peak fit to the north. The tap, clock,
+reset, configuration, sequencing and scan pins sit at the middle of the
+lane's south edge, in the gap between the south banks, and the result and
+status pins at the middle of its north edge. The edge link leaves the east
+edge and enters the west edge within the logic band.
+
+A south band of about 40 um under the lanes carries the clock trunks,
+resets, configuration bus and scan wiring, and a north band of about 80 um
+above them carries the lane results and status to the centre. Lanes route
+Metal1 to Metal5 and own TopMetal1 for their grid, so the top crosses a lane
+only north to south on TopMetal1, and all east-west wiring uses the bands.
+In the centre, the divider, reset release and scan ports sit at the south,
+the two calibration macros in the middle with their pins facing north, and
+the merge, calibration pipeline, thickness, FIFO, result port and AHB slave
+against the north edge.
+
+Power. The block has VDD and VSS only (the macros' VDDARRAY joins VDD). A
+lane has Metal5 stripes across the banks' Metal4 supply pins and TopMetal1
+straps, which are its supply pins. The top has TopMetal2 straps for chip
+power joined to the lanes' TopMetal1 pins, and its own grid in the centre
+and the bands. Static drop adds across the levels, so the 3% limit is
+shared as 2.0% inside a lane and 1.0% in the top.
+
+Clock distribution. ``clk_core`` and ``clk_half`` leave the divider as a
+balanced H along the south band, with branch points in the channels between
+lanes 0 and 1 and between lanes 2 and 3, so that the four lanes' clock
+ports see the same delay. The top's own sinks are delayed to match the
+lanes. The budget from the ``clk_core`` pin to a lane register is about
+0.6 ns for the root and gate, 1.6 ns for the trunk and 2.4 ns inside the
+lane, 4.6 ns against the limit of 5.1 ns. ``hclk`` stays in the centre,
+within 3.0 ns.
+
+Timing
+------
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5%
+OCV, at the slow and fast corners in both modes. Skew stays within 0.7 ns
+in each domain and between the ratio clocks at both ends of every crossing.
+Crossings between ``clk_core``, ``clk_half`` and ``clk_qtr`` keep their
+single-cycle checks with no multicycle or false path. At coincident edges,
+hold on core-to-half and half-to-quarter paths fights setup on the way
+back, so the trees are balanced to keep a crossing's skew well inside
+0.7 ns where a path has little slack. Crossings with ``hclk`` go through
+synchronizers and handshakes behind wrappers and are bounded by
+``set_max_delay`` of one ``clk_core`` period (8.62 ns).
+
+Two paths are fixed at one cycle: the bank schedule, from its registered
+request to the enables and addresses of four macros spread over 1.6 mm, in
+one ``clk_core`` cycle (the macros need up to 0.97 ns of setup on ``A_MEN``
+and ``A_WEN``, and up to 1.2 ns of hold on data and mask at the slow
+corner); and each lane's result register into the merge register through
+the lane select, in one ``clk_half`` cycle.
+
+.. list-table:: Port budgets (functional mode)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+   * - ``tapK_*``
+     - ``clk_core``
+     - input 3.5 ns (40%)
+   * - ``out_data``, ``out_valid``, ``out_ready``
+     - ``out_clk``
+     - output and input 7.8 ns (45%), against the ``out_clk`` pin
+   * - AHB-Lite
+     - ``hclk``
+     - input and output 10 ns (50%)
+
+Port budgets count from the mean register clock arrival, except the result
+stream, which counts from ``out_clk`` at its pin.
+
+Test
+----
+
+Every flop is a mux-D scan flop. Chains are stitched by location within one
+clock tree, with a lockup latch where a chain changes tree, and no chain
+ends on a synchronizer's first stage. The scan ports are declared in the
+RTL of both levels.
