@@ -327,7 +327,9 @@ each must be held low for at least 80 ns (four ``hclk`` periods).
        and the result port. ``out_valid`` is low from the assertion. In the
        ``hclk`` domain it clears ``CTRL.ENABLE`` and the far ends of the
        bridge, and sets ``STATUS.DECODER_RESET``; the other registers keep
-       their values. ``out_clk`` stops while ``rst_n`` is low.
+       their values. ``out_clk`` stops while ``rst_n`` is low: a pulse that is
+       high when ``rst_n`` falls ends at the next falling edge of
+       ``clk_core``, and no further pulse follows.
    * - ``hresetn``
      - Resets the AHB slave and all registers (``CTRL.ENABLE`` is cleared,
        so the decoder stops as described for ``ENABLE``), and both ends of

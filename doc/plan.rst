@@ -104,11 +104,18 @@ sequencer waits for the next four starts of frame. The lanes keep writing
 their rings meanwhile, which is harmless.
 
 The sequencer counts, for each lane, the strips that it has written and the
-sequencer has not yet started. These counts are cleared when a frame is
-accepted. Each strip start takes one from every count. A frame ends after
-``4 * BLOCKS`` strip starts, and the next accepted frame starts at once, so
-frames stream back to back with no lost period. A misplaced start of frame
-ends the frame in progress at once, and ``CTRL.ENABLE`` low holds the
+sequencer has not yet started. Each strip start takes one from every count.
+A frame ends after ``4 * BLOCKS`` strip starts. Frames stream back to back,
+so the latest lane's last strip of frame F can be written a few cycles
+after that lane has already shown the start of frame F + 1. A frame that is
+accepted while the current one still has strips to start is therefore
+queued, and follows with no lost period; the counts are cleared only when a
+frame starts from idle, which drops whatever a dropped frame left in them.
+The sequencer registers the lanes' pulses and decides at ``p = 14``, so a
+strip written in the last cycles of a period starts one period later. That
+delay is fixed and costs no rate. A misplaced start of frame ends the
+active and the queued frame at once and counts as that lane's start of
+frame, so it may also open a skew window. ``CTRL.ENABLE`` low holds the
 sequencer idle.
 
 Lane seams
@@ -272,7 +279,8 @@ Clocks
      - ``clk_half`` forwarded
      - reference of the result stream
 
-The divider ``hsd_clocks`` sits at the south centre. Its counter is
+The divider ``hsd_clocks`` (instance ``u_clocks``) sits at the south
+centre. Its counter is
 ``p[1:0]``. It drives the enables of three clock gates of one cell type
 (``sg13g2_slgcp_1`` behind ``hsd_clock_gate``): ``clk_core``'s is always
 open, ``clk_half``'s passes the edges that end odd p and ``clk_qtr``'s the
@@ -280,8 +288,10 @@ edges that end ``p[1:0] = 3``. The three roots leave through the same cell,
 so they are within a few tens of picoseconds of each other at every corner.
 The divided clocks are pulses half a ``clk_core`` period wide (25% and
 12.5% duty), defined as generated clocks with ``-edges`` on the gate
-outputs. With ``test_mode`` high the gates' test enable holds all three
-open, which bypasses the divider for scan shift at 25 MHz.
+outputs. The gates are ``u_clocks.u_gate_core``, ``u_gate_half`` and
+``u_gate_qtr``; the phase testbench watches them by these names. With
+``test_mode`` high the gates' test enable holds all three open, which
+bypasses the divider for scan shift at 25 MHz.
 
 Resets
 ------

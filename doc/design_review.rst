@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by reviewers who had no part in it and worked concrete cases through it.
+Each row gives the failing case they showed, its severity, the fix that the
+specification in :doc:`plan` now carries, and the test or run that covers
+it. The last column names the check; :doc:`verification` and ``runs/`` say
+whether it has run and with what result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Each lane loaded its result at a phase set by its own start of frame
+       while the merge read lane k in slot k. With results changing on the
+       edge of slot 1, every round mixed lanes 0 and 1 at point p with lanes
+       2 and 3 at p + 1; a 4-cycle skew of tap 3 did the same; from reset the
+       merge wrote about 512 reset-valued points.
+     - high
+     - The sequencer starts every strip in all lanes with one strobe on a
+       period boundary once all have written it. Results carry valid, first
+       of frame and a strip tag; the merge writes only qualified rounds and
+       flags a mismatch.
+     - Bench run ``skew`` (skew 0, 1,024 and 1,025 cycles) and the first
+       point after reset in ``workload``.
+   * - DR2
+     - At n = 2 a lane has 8 ``clk_half`` cycles per point. One radix-2
+       divider shared by both peaks needs 14, so a lane falls 1,024
+       ``clk_core`` cycles behind per strip and overwrites a strip still being
+       read after two strips.
+     - high
+     - One divider per peak, each within 16 / n cycles.
+     - Bench run ``workload`` (frames back to back, no gaps) and its figure
+       ``points_per_second``.
+   * - DR3
+     - 8.62 ns less 0.52 ns uncertainty, 6.81 ns SRAM clock-to-output with
+       OCV, 0.28 ns setup and 0.43 ns OCV on the two trees below the divider
+       leaves 0.58 ns for a stack read straight into ``clk_half`` flops, with
+       0.7 ns of skew allowed between the trees.
+     - high
+     - The stack is captured in ``clk_core`` registers along the banks' pin
+       rows on the banks' own clock branch (about 1.2 ns left), and the
+       window loads register to register.
+     - Placed and routed timing of the capture paths at the slow corner,
+       recorded in ``runs/``.
+   * - DR4
+     - The ``rst_n`` synchronizer and the release registers of the divided
+       resets are scan flops, so each 0 shifted through them resets every
+       lane in mid-shift and the chains unload zeros.
+     - high
+     - With ``test_mode`` high every generated reset comes from the ``rst_n``
+       pin.
+     - Scan shift simulation through every chain at the top level on the
+       final netlist.
+   * - DR5
+     - Software loads coefficients while ``rst_n`` is low, or ``hresetn`` is
+       asserted after the core end took a write but before its acknowledge
+       returned. The bus stalls without end, or a write is lost or repeated.
+     - high
+     - Both ends of every handshake are reset by either reset, ``rst_n`` is
+       also synchronized on ``hclk``, and an access behind a side in reset
+       gets ERROR with ``STATUS.DECODER_RESET`` set.
+     - Bench runs ``reset_core``, ``reset_ahb``, ``reset_both`` and
+       ``bridge_reset``.
+   * - DR6
+     - With dynamic write priority, half of the write phases collide with a
+       read for a whole frame; the read moves one ``clk_core`` cycle, lands a
+       ``clk_half`` cycle late, and the window takes the other stack of the
+       pair.
+     - medium
+     - Fixed slots per 16-cycle period, a one-word write buffer and a capture
+       flag with each read.
+     - Bench run ``sof_phase`` (start of frame in each of the four phases).
+   * - DR7
+     - Column 0 of lanes 1 to 3 used its own stack for the missing west
+       neighbour, so 1,152 points per frame along three full-height columns
+       were not co-registered.
+     - medium
+     - The edge link sends each lane's column-127 words to its east
+       neighbour, which keeps them in a 16-word ring.
+     - Bench run ``seams`` on an image with a lateral slope (point columns
+       127, 128, 255, 256, 383 and 384), against the reference model.
+   * - DR8
+     - ``clk_qtr`` rising one ``clk_core`` cycle late leaves ``out_clk``, the
+       data and the first ``out_valid`` unchanged, while the lane-to-merge and
+       FIFO paths get 8.62 ns in silicon against the 17.24 ns that timing
+       checked.
+     - medium
+     - A phase testbench watches the three gate outputs of the divider on
+       the RTL and the final netlist.
+     - ``make phase`` (``tb/hsd_phase_tb.sv``), seen to fail with the
+       ``clk_qtr`` enable decoded one count late.
+   * - DR9
+     - Two 784.48 um banks side by side fix the lane width at about
+       1,630 um. At 53% with 400,000 um\ :sup:`2` of cells a lane is
+       1,160 um tall and the die about 7.5 x 1.3 mm (5.8:1); a 5:1 strip
+       would need the lanes at 44.5%.
+     - medium
+     - 53% governs as a target, and the outline is stated as derived.
+     - The floorplan check's utilization figure and the die size in the
+       README.
+
+The review also corrected one figure with no failing case: the macros'
+setup of about 0.9 ns applies to ``A_MEN`` and ``A_WEN``, while data and
+mask have negative setup and up to 1.2 ns of hold at the slow corner.
