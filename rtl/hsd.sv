@@ -235,6 +235,23 @@ module hsd (
     .sof_event(sof_event)
   );
 
+  // Lane scan chains
+  // Each lane's four chains run in series on top chain k. The flow puts a lockup latch between chains 1 and 2,
+  // where the chain moves from the lane's clk_core tree to its clk_half tree.
+  logic [3:0] lane0_scan_in;
+  logic [3:0] lane0_scan_out;
+  logic [3:0] lane1_scan_in;
+  logic [3:0] lane1_scan_out;
+  logic [3:0] lane2_scan_in;
+  logic [3:0] lane2_scan_out;
+  logic [3:0] lane3_scan_in;
+  logic [3:0] lane3_scan_out;
+
+  assign lane0_scan_in = {lane0_scan_out[2:0], scan_in[0]};
+  assign lane1_scan_in = {lane1_scan_out[2:0], scan_in[1]};
+  assign lane2_scan_in = {lane2_scan_out[2:0], scan_in[2]};
+  assign lane3_scan_in = {lane3_scan_out[2:0], scan_in[3]};
+
   // Lanes, west to east
   hsd_lane u_lane0 (
     .clk_core(clk_core_gated),
@@ -243,8 +260,8 @@ module hsd (
     .rst_half_n(rst_half_n),
     .test_mode(test_mode),
     .scan_enable(scan_enable),
-    .scan_in(4'd0),
-    .scan_out(),
+    .scan_in(lane0_scan_in),
+    .scan_out(lane0_scan_out),
     .tap_data(tap0_data),
     .tap_valid(tap0_valid),
     .tap_sof(tap0_sof),
@@ -281,8 +298,8 @@ module hsd (
     .rst_half_n(rst_half_n),
     .test_mode(test_mode),
     .scan_enable(scan_enable),
-    .scan_in(4'd0),
-    .scan_out(),
+    .scan_in(lane1_scan_in),
+    .scan_out(lane1_scan_out),
     .tap_data(tap1_data),
     .tap_valid(tap1_valid),
     .tap_sof(tap1_sof),
@@ -319,8 +336,8 @@ module hsd (
     .rst_half_n(rst_half_n),
     .test_mode(test_mode),
     .scan_enable(scan_enable),
-    .scan_in(4'd0),
-    .scan_out(),
+    .scan_in(lane2_scan_in),
+    .scan_out(lane2_scan_out),
     .tap_data(tap2_data),
     .tap_valid(tap2_valid),
     .tap_sof(tap2_sof),
@@ -357,8 +374,8 @@ module hsd (
     .rst_half_n(rst_half_n),
     .test_mode(test_mode),
     .scan_enable(scan_enable),
-    .scan_in(4'd0),
-    .scan_out(),
+    .scan_in(lane3_scan_in),
+    .scan_out(lane3_scan_out),
     .tap_data(tap3_data),
     .tap_valid(tap3_valid),
     .tap_sof(tap3_sof),
@@ -469,7 +486,8 @@ module hsd (
     .out_ready(out_ready)
   );
 
-  // Scan chains are stitched after synthesis.
-  assign scan_out = 8'd0;
+  // The top's own chains 4 to 7 are stitched after placement.
+  assign scan_out[3:0] = {lane3_scan_out[3], lane2_scan_out[3], lane1_scan_out[3], lane0_scan_out[3]};
+  assign scan_out[7:4] = 4'd0;
 
 endmodule
