@@ -58,6 +58,7 @@ module hsd_lane #(
   logic [3:0]   band;
   logic [11:0]  dark;
   logic [15:0]  gain;
+  logic [15:0]  peak_min;
 
   logic         sample_valid;
   logic [15:0]  sample;
@@ -146,7 +147,9 @@ module hsd_lane #(
     .cfg_valid,
     .cfg_addr,
     .cfg_data,
+    .cfg_peak_min,
     .band,
+    .peak_min,
     .dark,
     .gain
   );
@@ -293,7 +296,7 @@ module hsd_lane #(
     .clk_half,
     .rst_half_n,
     .half_phase,
-    .peak_min(cfg_peak_min),
+    .peak_min,
     .values,
     .peak0_valid,
     .peak0_index,

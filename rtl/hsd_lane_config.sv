@@ -6,14 +6,36 @@ module hsd_lane_config (
   input  logic        cfg_valid,
   input  logic [4:0]  cfg_addr,
   input  logic [15:0] cfg_data,
+  input  logic [15:0] cfg_peak_min,
 
   input  logic [3:0]  band,
+  output logic [15:0] peak_min,
   output logic [11:0] dark,
   output logic [15:0] gain
 );
 
   logic [11:0] dark_table [16];
   logic [15:0] gain_table [16];
+  logic        write_valid;
+  logic [4:0]  write_addr;
+  logic [15:0] write_data;
+
+  // Port registers
+  // The configuration bus and the peak threshold cross the whole top before they reach the lane, so they are
+  // registered at the pins and no lane logic hangs on an input.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_valid <= 1'b0;
+      write_addr <= 5'd0;
+      write_data <= 16'd0;
+      peak_min <= 16'd0;
+    end else begin
+      write_valid <= cfg_valid;
+      write_addr <= cfg_addr;
+      write_data <= cfg_data;
+      peak_min <= cfg_peak_min;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -21,11 +43,11 @@ module hsd_lane_config (
         dark_table[b] <= 12'd0;
         gain_table[b] <= 16'h0100;
       end
-    end else if (cfg_valid) begin
-      if (cfg_addr[4])
-        gain_table[cfg_addr[3:0]] <= cfg_data;
+    end else if (write_valid) begin
+      if (write_addr[4])
+        gain_table[write_addr[3:0]] <= write_data;
       else
-        dark_table[cfg_addr[3:0]] <= cfg_data[11:0];
+        dark_table[write_addr[3:0]] <= write_data[11:0];
     end
   end
 
