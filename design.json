@@ -73,7 +73,9 @@
       "+test=reset_ahb",
       "+test=reset_both",
       "+test=bridge_reset",
-      "+test=errors"
+      "+test=registers",
+      "+test=overflow",
+      "+test=sof_err"
     ]
   },
   "spec": "doc/plan.rst",

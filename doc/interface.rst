@@ -173,7 +173,10 @@ delivers one word every two ``out_clk`` cycles on average. ``out_ready`` may
 be low for up to 28 consecutive ``out_clk`` cycles, provided that it has then
 been high for at least as many cycles as it was low before it drops again.
 No word is lost under that rule. If the 16-entry output FIFO is full when a
-point is written, the point is dropped and ``STATUS.FIFO_OVF`` is set.
+point is written, the point is dropped and ``STATUS.FIFO_OVF`` is set. The
+words already in the FIFO and the output register are sent intact, so a
+stall of L cycles beyond the guarantee drops one run of about L / 2 - 16
+points.
 
 AHB-Lite slave
 --------------
@@ -187,7 +190,8 @@ handled as a single transfer. ``haddr[1:0]`` is ignored.
 Registers in the ``hclk`` domain answer with no wait state. Accesses to the
 lane coefficients and to the calibration table cross to another clock and
 insert wait states until the far side has taken the write or returned the
-data, typically 6 to 10 ``hclk`` cycles. An ERROR response takes the usual
+data: about 7 ``hclk`` cycles for a coefficient write and 14 to 16 for a
+calibration access. An ERROR response takes the usual
 two cycles. Unmapped addresses read as zero, and writes to them are ignored.
 
 Register map
@@ -347,7 +351,9 @@ the sixth and the tenth.
 An access to ``DARK``, ``GAIN`` or ``CAL`` in the first ``hclk`` cycle after
 ``STATUS.DECODER_RESET`` reads 0 completes normally. Software should wait for
 that bit to read 0 after ``rst_n`` and before enabling the decoder, and
-should write ``DARK``, ``GAIN`` and ``PEAK_MIN`` again after ``rst_n``.
+should write ``DARK`` and ``GAIN`` again after ``rst_n``. ``PEAK_MIN``,
+``FRAME`` and ``INDEX`` survive ``rst_n`` and are copied again at the next
+enable.
 
 Lane partition ports
 --------------------
