@@ -245,6 +245,7 @@ module hsd_lane #(
 
   hsd_lane_edge u_edge (
     .clk_core,
+    .rst_core_n,
     .edge_in_valid,
     .edge_in_addr,
     .edge_in_data,

@@ -43,6 +43,17 @@ module hsd_lane_peak #(
   maximum_t    lower;
   maximum_t    upper;
   logic        searching;
+  logic [15:0] threshold;
+
+  // Threshold in this domain
+  // peak_min is static while the decoder runs; taking it into a clk_half register gives the search a whole
+  // clk_half cycle instead of the one clk_core cycle of a crossing.
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n)
+      threshold <= 16'd0;
+    else
+      threshold <= peak_min;
+  end
 
   // Judge and insert this step's bands
   always_comb begin
@@ -71,7 +82,7 @@ module hsd_lane_peak #(
       candidate.valid = (band_plus_two >= 6'd3) & (band_plus_two <= 6'd16)
                       & (band_value[t] > band_value[t - 1])
                       & (band_value[t] >= band_value[t + 1])
-                      & (band_value[t] >= peak_min);
+                      & (band_value[t] >= threshold);
       if (candidate.valid & (!best_next.valid | (candidate.middle > best_next.middle))) begin
         second_next = best_next;
         best_next = candidate;

@@ -33,3 +33,8 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["u_lane*_scan_lockup*"]
+reason = "lockup latches where each top chain passes from a lane's clk_core chains to its clk_half chains"

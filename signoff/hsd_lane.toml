@@ -19,6 +19,51 @@ sdc = ["constraints/hsd_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/hsd_lane_shift.sdc"]
 
+# Lane port budgets, derived from the top's timing (doc/plan.rst, Floorplan and Timing)
+[[timing.port]]
+name = ["tap_*", "cfg_*", "seq_*", "rst_core_n", "rst_half_n", "scan_in[0]", "scan_in[1]"]
+modes = ["func"]
+input_ns = [0.0, 4.31]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["edge_in_*", "edge_out_*"]
+modes = ["func"]
+input_ns = [0.0, 5.172]
+output_ns = [0.0, 5.172]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["stat_*", "scan_out[0]", "scan_out[1]"]
+modes = ["func"]
+output_ns = [0.0, 4.31]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["res_*", "scan_in[2]", "scan_in[3]", "scan_out[2]", "scan_out[3]"]
+modes = ["func"]
+input_ns = [0.0, 8.62]
+output_ns = [0.0, 8.62]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["clk_core", "clk_half", "test_mode", "scan_enable", "edge_west"]
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,189 @@
+# Nisava-HSD build
+
+PROJECT_DIR := $(CURDIR)
+FLOW_DIR := $(PROJECT_DIR)/flow
+BUILD := $(PROJECT_DIR)/build
+
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+NUM_CORES ?= 4
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# Content stamps
+# A stage runs again only when the hash of its inputs changes, so a fresh checkout beside an existing build/ redoes nothing.
+define stamp
+@mkdir -p $(dir $(1)); \
+new=$$({ echo "$(patsubst $(PROJECT_DIR)/%,%,$(2))"; cat $(2); } | sha256sum | cut -c1-64); \
+if [ "$$(cat $(1) 2>/dev/null)" != "$$new" ]; then echo "$$new" > $(1); echo "$(notdir $(1)) changed"; fi
+endef
+
+# ORFS for one block: $(call orfs,block,rtl files)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
+  REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects \
+  FLOW_DIR=$(FLOW_DIR) PROJECT_DIR=$(PROJECT_DIR) RTL_FILES="$(2)" NUM_CORES=$(NUM_CORES)
+
+COMMON_SETUP = $(FLOW_DIR)/common/orfs.mk
+COMMON_FLOORPLAN = $(addprefix $(FLOW_DIR)/common/,tracks.tcl layers.tcl rows.tcl scan.tcl pins.tcl)
+COMMON_PLACE = $(addprefix $(FLOW_DIR)/common/,global_place.tcl spares.tcl scan_stitch.tcl supplies.tcl)
+
+.PHONY: all lane top lane-synth lane-floorplan lane-place lane-report lane-cts lane-views
+.PHONY: top-synth top-floorplan top-place top-report
+all: lane top
+
+# ---------------------------------------------------------------------------
+# hsd_lane
+
+LANE := $(BUILD)/hsd_lane
+LANE_RESULTS := $(LANE)/results
+LANE_STAMPS := $(LANE)/stamps
+LANE_SETUP := $(FLOW_DIR)/hsd_lane/config.mk $(COMMON_SETUP)
+LANE_SDC := $(PROJECT_DIR)/constraints/hsd_lane_func.sdc
+LANE_FLOORPLAN := $(addprefix $(FLOW_DIR)/hsd_lane/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) $(COMMON_FLOORPLAN)
+
+lane: lane-place lane-report lane-views
+lane-synth: $(LANE_RESULTS)/1_synth.odb
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-place: $(LANE_RESULTS)/3_place.odb
+lane-report: $(LANE)/reports/placed.rpt
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-views: $(LANE)/views/hsd_lane.lef
+
+$(LANE_STAMPS)/synth: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(LANE_SETUP) $(LANE_SDC))
+
+$(LANE_RESULTS)/1_synth.odb: $(LANE_STAMPS)/synth
+	$(call orfs,hsd_lane,$(RTL_FILES)) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_synth.v
+
+$(LANE_STAMPS)/floorplan: $(LANE_RESULTS)/1_synth.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/1_2_yosys.v $(LANE_SETUP) $(LANE_SDC) $(LANE_FLOORPLAN))
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_STAMPS)/floorplan
+	$(call orfs,hsd_lane,$(RTL_FILES)) do-floorplan
+
+$(LANE_STAMPS)/place: $(LANE_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/2_floorplan.odb $(LANE_SETUP) $(LANE_SDC) $(COMMON_PLACE))
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place
+	$(call orfs,hsd_lane,$(RTL_FILES)) do-place
+
+# Placed timing and figures
+$(LANE_STAMPS)/report: $(LANE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(FLOW_DIR)/common/report_placed.tcl $(FLOW_DIR)/hsd_lane/paths.tcl)
+
+$(LANE)/reports/placed.rpt: $(LANE_STAMPS)/report
+	@mkdir -p $(dir $@)
+	$(call orfs,hsd_lane,$(RTL_FILES)) CORNERS=slow HSD_REPORT=$@ \
+	  RUN_SCRIPT=$(FLOW_DIR)/common/report_placed.tcl RUN_LOG_NAME_STEM=placed_report run
+
+# Clock tree, for the views
+$(LANE_STAMPS)/cts: $(LANE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SETUP) $(LANE_SDC))
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts
+	$(call orfs,hsd_lane,$(RTL_FILES)) do-cts
+
+# Abstract and timing views for the top
+# The views are taken after the clock tree, since a placed lane drives every register from one port buffer. Each Liberty
+# view is written in a session with its corner alone, because with several corners loaded every view takes the slow
+# corner's clock-to-output.
+$(LANE_STAMPS)/views: $(LANE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/4_cts.odb $(LANE_SETUP) $(FLOW_DIR)/common/abstract.tcl)
+
+$(LANE)/views/hsd_lane.lef: $(LANE_STAMPS)/views
+	@mkdir -p $(dir $@)
+	for corner in slow fast typ; do \
+	  $(call orfs,hsd_lane,$(RTL_FILES)) CORNERS=$$corner HSD_VIEWS=$(LANE)/views \
+	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
+# hsd
+
+TOP := $(BUILD)/hsd
+TOP_RESULTS := $(TOP)/results
+TOP_STAMPS := $(TOP)/stamps
+TOP_RTL = $(foreach file,$(RTL_FILES),$(if $(filter hsd_lane% hsd_sram_512x64.sv,$(notdir $(file))),,$(file)))
+TOP_SETUP := $(FLOW_DIR)/hsd/config.mk $(COMMON_SETUP)
+TOP_SDC := $(PROJECT_DIR)/constraints/hsd_func.sdc
+TOP_FLOORPLAN := $(addprefix $(FLOW_DIR)/hsd/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) $(COMMON_FLOORPLAN)
+LANE_VIEWS = $(LANE)/views/hsd_lane.lef $(wildcard $(LANE)/views/hsd_lane_*.lib)
+
+top: top-place top-report
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-report: $(TOP)/reports/placed.rpt
+
+$(TOP_STAMPS)/synth: $(LANE)/views/hsd_lane.lef FORCE
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SETUP) $(TOP_SDC) $(LANE_VIEWS))
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
+	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views do-yosys-canonicalize do-yosys do-1_synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+
+$(TOP_STAMPS)/floorplan: $(TOP_RESULTS)/1_synth.odb FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/1_2_yosys.v $(TOP_SETUP) $(TOP_SDC) $(TOP_FLOORPLAN) $(LANE_VIEWS))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views do-floorplan
+
+$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SETUP) $(TOP_SDC) $(COMMON_PLACE) $(LANE_RESULTS)/scan_chains.txt)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
+	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views do-place
+
+$(TOP_STAMPS)/report: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(FLOW_DIR)/common/report_placed.tcl $(FLOW_DIR)/hsd/paths.tcl $(LANE_VIEWS))
+
+$(TOP)/reports/placed.rpt: $(TOP_STAMPS)/report
+	@mkdir -p $(dir $@)
+	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views CORNERS=slow HSD_REPORT=$@ \
+	  RUN_SCRIPT=$(FLOW_DIR)/common/report_placed.tcl RUN_LOG_NAME_STEM=placed_report run
+
+# ---------------------------------------------------------------------------
+# Checks
+
+LANE_SETTINGS = $(COMMON_SETUP) $(FLOW_DIR)/hsd_lane/config.mk
+TOP_SETTINGS = $(COMMON_SETUP) $(FLOW_DIR)/hsd/config.mk
+CHECK_FLOORPLAN = openroad -no_init -no_splash -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py
+
+.PHONY: check-floorplan check-floorplan-catches check-placed signoff-early ci-flow ci
+
+check-floorplan: lane-place top-place
+	$(CHECK_FLOORPLAN) hsd_lane $(LANE_RESULTS)/3_place.odb $(LANE_SETTINGS)
+	$(CHECK_FLOORPLAN) hsd $(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS)
+
+# The settings in tests/cases break the routing layer, utilization and keep-out targets, and each must be reported.
+check-floorplan-catches: lane-place
+	@mkdir -p $(LANE)/checks
+	! $(CHECK_FLOORPLAN) hsd_lane $(LANE_RESULTS)/3_place.odb $(LANE_SETTINGS) \
+	    $(PROJECT_DIR)/tests/cases/hsd_lane_bad_floorplan.mk > $(LANE)/checks/bad_floorplan.log 2>&1
+	grep "^FAIL settings: MAX_ROUTING_LAYER" $(LANE)/checks/bad_floorplan.log
+	grep "^FAIL settings: HSD_UTILIZATION" $(LANE)/checks/bad_floorplan.log
+	grep "^FAIL settings: HSD_MACRO_HALO" $(LANE)/checks/bad_floorplan.log
+
+# Constraints that match nothing, unconstrained endpoints, illegal placement and open supplies, in both modes
+check-placed: lane-place
+	for mode in func shift; do \
+	  $(call orfs,hsd_lane,$(RTL_FILES)) CORNERS=slow HSD_SDC=$(PROJECT_DIR)/constraints/hsd_lane_$$mode.sdc \
+	    RUN_SCRIPT=$(FLOW_DIR)/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode run || exit 1; \
+	done
+
+signoff-early: lane-place top-synth
+	signoff run signoff/hsd_lane.toml --early $(LANE_RESULTS)/3_place.odb
+	signoff run signoff/hsd.toml --early $(TOP_RESULTS)/1_synth.v
+
+# CI: the lane through placement, held to its constraints, placement, supplies and floorplan targets
+ci-flow: check-placed
+	$(CHECK_FLOORPLAN) hsd_lane $(LANE_RESULTS)/3_place.odb $(LANE_SETTINGS)
+
+# Landing checks, the test command of the README
+ci:
+	bash scripts/ci.sh

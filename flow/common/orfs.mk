@@ -1,0 +1,37 @@
+# ORFS settings shared by hsd_lane and hsd
+
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 4
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Corners
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export LOAD_ADDITIONAL_FILES = 0
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/common/rows.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_place.tcl
+export HSD_SCAN_CHAINS = $(RESULTS_DIR)/scan_chains.txt
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/supplies.tcl
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the clock buffers too, so leaf clusters stay at 8 sinks. Timing repair after the tree
+# waits for the flow's post-tree constraint step.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,3 @@
+# Supply pins of the cells added since the power grid
+
+global_connect
