@@ -11,6 +11,10 @@ gds = "build/hsd_lane/results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The lane is tested inside the top, whose calibration macros the bench needs
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hsd_lane_func.sdc"]
