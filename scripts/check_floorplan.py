@@ -294,31 +294,84 @@ def check_scan(check, block):
         check.note("scan chains are not stitched yet")
 
 
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith("sg13g2_buf")
+
+
+def is_latch(inst):
+    names = {mterm.getName() for mterm in inst.getMaster().getMTerms()}
+    return "D" in names and "Q" in names and ("GATE" in names or "GATE_N" in names) and "CLK" not in names
+
+
+def loads_of(net):
+    """The pins and output ports that a net reaches through buffers."""
+    pins, ports, nets = [], [], [net]
+    while nets:
+        net = nets.pop()
+        ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if is_buffer(iterm.getInst()):
+                nets.append(iterm.getInst().findITerm("X").getNet())
+            else:
+                pins.append(iterm)
+    return pins, ports
+
+
 def check_chains(check, block, flops):
-    """Each stitched flop is reached from a scan_in port, through buffers, and each chain ends on a scan_out port."""
+    """Each chain runs from scan_in[k] to scan_out[k] through flops, lane scan ports and lockup latches.
+
+    The lane's own chains are held by the lane's check, so a chain that enters a lane's scan_in[j] goes on from its
+    scan_out[j]."""
     on_chain = set()
     for bterm in block.getBTerms():
         if not bterm.getName().startswith("scan_in"):
             continue
         net = bterm.getNet()
-        length = 0
+        end = "scan_out" + bterm.getName()[len("scan_in"):]
+        length, lanes, latches, seen = 0, [], 0, set()
         while net is not None:
-            nxt = None
-            for iterm in net.getITerms():
-                if iterm.getMTerm().getName() == "SCD" and iterm.getInst().getName() not in on_chain:
-                    nxt = iterm.getInst()
-                    break
-                if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith("sg13g2_buf"):
-                    nxt = iterm.getInst()
-            if nxt is None:
-                if not any(b.getName().startswith("scan_out") for b in net.getBTerms()):
-                    check.fail(f"scan: the chain from {bterm.getName()} ends on {net.getName()}, not on scan_out")
+            if net.getName() in seen:
+                check.fail(f"scan: the chain from {bterm.getName()} loops back to {net.getName()}")
                 break
-            if nxt.findITerm("SCD") is not None:
-                on_chain.add(nxt.getName())
+            seen.add(net.getName())
+            pins, ports = loads_of(net)
+            if end in ports:
+                break
+
+            # Next scan pin
+            steps = []
+            for iterm in pins:
+                inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+                if pin == "SCD" and inst.getName() not in on_chain:
+                    steps.append((iterm, "Q"))
+                elif inst.getMaster().isBlock() and pin.startswith("scan_in["):
+                    steps.append((iterm, "scan_out" + pin[len("scan_in"):]))
+            if not steps:
+                steps = [(iterm, "Q") for iterm in pins
+                         if iterm.getMTerm().getName() == "D" and is_latch(iterm.getInst())]
+            if len(steps) != 1:
+                where = "ends" if not steps else f"branches to {len(steps)} scan pins"
+                check.fail(f"scan: the chain from {bterm.getName()} {where} on {net.getName()}, not on {end}")
+                break
+
+            iterm, output = steps[0]
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SCD":
+                on_chain.add(inst.getName())
                 length += 1
-            net = nxt.findITerm("Q").getNet() if nxt.findITerm("Q") else nxt.findITerm("X").getNet()
-        check.note(f"chain from {bterm.getName()}: {length} flops")
+            elif inst.getMaster().isBlock():
+                lanes.append((inst.getName(), output))
+            else:
+                latches += 1
+            net = inst.findITerm(output).getNet()
+        through = ""
+        if lanes:
+            macros = " ".join(dict.fromkeys(name for name, _ in lanes))
+            numbers = " ".join(port[len("scan_out["):-1] for _, port in lanes)
+            through = f", through {macros} chains {numbers} and {latches} latches"
+        check.note(f"chain from {bterm.getName()}: {length} flops{through}")
     missing = [f.getName() for f in flops if f.getName() not in on_chain and not f.getName().startswith("spare_")]
     if missing:
         check.fail(f"scan: {len(missing)} scan flops are on no chain, such as {missing[0]}")

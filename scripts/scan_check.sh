@@ -30,8 +30,10 @@ work=$(cd "$work" && pwd)
 # The fault, if any, edits the block's database before its netlist is written.
 netlists=()
 first=1
+index=0
 for database in "$@"; do
-  netlist=$work/$(basename "$database" .odb).v
+  netlist=$work/netlist_$index.v
+  index=$((index + 1))
   {
     echo "read_db $(realpath "$database")"
     if [ $first -eq 1 ] && [ -n "$fault_file" ]; then
