@@ -53,6 +53,18 @@ along the pin rows (see the lane picture). The hold misses at the banks'
 address and data pins (-0.36 ns) are expected with ideal clocks and are
 for hold repair after the clock tree.
 
+The two paths fixed at one cycle, from the placed reports of commit
+``2ddf07a``:
+
+.. code-block:: text
+
+   Startpoint: u_arbiter.enable_q[2]$_DFF_PN0_         (clk_core)
+   Endpoint: g_bank[2].u_bank.u_macro                  6.647   slack (MET)
+
+   Startpoint: u_lane0                                  (clk_half)
+   Endpoint: u_merge.point_peak1[9]$_DFF_PN0_          (clk_qtr)
+                                                      8.631   slack (MET)
+
 The top (run top-1) meets setup on every clock pair at placement, worst
 +2.24 ns from clk_core into clk_half. The path from a lane result register
 through the lane select into the merge register has +8.5 ns of its one
