@@ -34,3 +34,28 @@ called for sat on the same paths. The configuration bus and threshold are
 now registered at the lane pins (commit after ``52d3e0c``), which takes
 these paths off the lane's budget. The trial was not rerun: its database
 was a scratch copy, and the next route is the flow's own.
+
+Second trial: hold repair before the constraints follow the tree
+----------------------------------------------------------------
+
+The lane of commit ``2ddf07a`` went through the same stock steps with a
+hold margin of 0.05 ns. The clock tree put 8 to 9 buffers on every clock
+path. Global route found no overflow before repair (Metal2 44.7%, Metal3
+43.1%), but the repair that followed worked for over ten minutes on the
+lane's inputs and then stopped global routing:
+
+.. code-block:: text
+
+   1150 |  1 |  7 |  0 |  +0.8% |  -0.463 |  -8.994 | u_config.write_data[10]$_DFF_PN0_/D
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The endpoints were the first flops behind the lane pins (``u_edge``,
+``u_input``, ``u_config``). The port delays come from ``at_mean_arrival``,
+which is the clock itself before the tree and the mean register arrival
+after it. The stock step kept the SDC as read before the tree, so every
+input looked about 2 ns early for hold against the tree's insertion delay,
+and the repair piled delay cells on the pin side until the routing
+filled. The fix is the one the flow still lacks: after the tree, set
+``clock_tree_built`` and read the SDC again before any repair
+(``SKIP_CTS_REPAIR_TIMING = 1`` with our own post-tree step). The trial was
+stopped there.
