@@ -44,12 +44,46 @@ def coefficients_default():
     return [[0] * 16 for _ in range(4)], [[0x100] * 16 for _ in range(4)]
 
 
+def reaches_saturation(dark, gain):
+    return (4095 - dark) * gain >= 65536 * 256 * 5 // 4
+
+
+def coefficients_full():
+    """Random darks and gains over every bit, paired with their complements."""
+    rng = random.Random(23)
+    dark = [[0] * 16 for _ in range(4)]
+    gain = [[0] * 16 for _ in range(4)]
+    for lane in range(4):
+        for band in range(16):
+
+            # Either this set or its complement must reach saturation in every band
+            while True:
+                dark[lane][band] = rng.randrange(0, 4096)
+                gain[lane][band] = rng.randrange(1, 65535)
+                if (reaches_saturation(dark[lane][band], gain[lane][band])
+                        or reaches_saturation(4095 - dark[lane][band], 65535 - gain[lane][band])):
+                    break
+    return dark, gain
+
+
+def coefficients_complement(coefficients):
+    dark, gain = coefficients
+    return ([[0xFFF ^ value for value in row] for row in dark],
+            [[0xFFFF ^ value for value in row] for row in gain])
+
+
 PEAK_MIN_A = 700
 INDEX_A = 0x1C00
 PEAK_MIN_X = 1100
 INDEX_X = 0x0D55
+PEAK_MIN_F = 0x5A3C
+INDEX_F = 0xFFFF
+PEAK_MIN_G = 0x0101
+INDEX_G = 0x02C7
 
-COEFFICIENT_SETS = [coefficients_a(), coefficients_b(), coefficients_default()]
+FULL_SCALE = coefficients_full()
+COEFFICIENT_SETS = [coefficients_a(), coefficients_b(), coefficients_default(), FULL_SCALE,
+                    coefficients_complement(FULL_SCALE)]
 
 # name: coefficient set, PEAK_MIN, INDEX, BLOCKS
 CONFIGS = [
@@ -57,6 +91,8 @@ CONFIGS = [
     ("B", 1, PEAK_MIN_A, INDEX_A, 1),
     ("D", 2, PEAK_MIN_A, INDEX_A, 1),
     ("X", 0, PEAK_MIN_X, INDEX_X, 2),
+    ("F", 3, PEAK_MIN_F, INDEX_F, 3),
+    ("G", 4, PEAK_MIN_G, INDEX_G, 4),
 ]
 
 
@@ -222,7 +258,40 @@ def edge_scene(seed):
     return frame
 
 
-# Frame units of 16 rows; a frame of BLOCKS = 2 takes two units
+def full_scale_spectrum(rng, random_share):
+    """Band targets of one superpixel in sample units, often beyond saturation."""
+    if rng.random() < random_share:
+        return [rng.randrange(0, 80000) for _ in range(16)]
+    background = rng.uniform(0, 12000)
+    centre0 = rng.uniform(0.0, 15.0)
+    centre1 = rng.uniform(0.0, 15.0)
+    amplitude0 = rng.uniform(6000, 100000)
+    amplitude1 = rng.uniform(6000, 100000)
+    width0 = rng.uniform(0.7, 2.0)
+    width1 = rng.uniform(0.7, 2.0)
+    return [two_peak_light(0, 0, b, centre0, centre1, amplitude0, amplitude1, width0, width1, background)
+            for b in range(16)]
+
+
+def full_scale_scene(seed, rows, coefficients):
+    """Random and two-peak spectra over the whole sample range, two-peak ones at the seams."""
+    dark, gain = coefficients
+    rng = random.Random(seed)
+    frame = [[0] * model.ROW_WIDTH for _ in range(rows)]
+    for lane in range(4):
+        for strip in range(rows // 4):
+            for column in range(model.LANE_COLUMNS):
+                at_seam = column in (0, 1, model.LANE_COLUMNS - 2, model.LANE_COLUMNS - 1)
+                spectrum = full_scale_spectrum(rng, 0.0 if at_seam else 0.4)
+                for r in range(4):
+                    for j in range(4):
+                        x = lane * model.LANE_WIDTH + 4 * column + j
+                        b = 4 * r + j
+                        frame[4 * strip + r][x] = raw_pixel(spectrum[b], dark[lane][b], gain[lane][b])
+    return frame
+
+
+# Frame units of 16 rows; a frame of BLOCKS = n takes n units
 def frame_units():
     units = [
         smooth_scene(101),
@@ -237,6 +306,9 @@ def frame_units():
     long_frame = smooth_scene(909, rows=32)
     units.append(long_frame[:16])
     units.append(long_frame[16:])
+    for seed, number in ((1010, 4), (1111, 5)):
+        frame = full_scale_scene(seed, 16 * CONFIGS[number][4], COEFFICIENT_SETS[CONFIGS[number][1]])
+        units.extend(frame[start:start + 16] for start in range(0, len(frame), 16))
     return units
 
 
@@ -254,6 +326,8 @@ CASES = [
     (1, 1),
     (2, 2),
     (5, 2),
+    (10, 4),
+    (13, 5),
 ]
 
 # Cases whose results each run expects, for its calibration list
@@ -261,7 +335,7 @@ RUNS = {
     "workload": [0, 4, 1, 5],
     "skew": [2, 3, 6],
     "sof_phase": [1, 5, 3, 7],
-    "seams": [6, 7],
+    "seams": [6, 7, 12, 13],
     "reset_core": [0, 1, 10],
     "reset_ahb": [0, 1, 2],
     "reset_both": [0, 1, 11],

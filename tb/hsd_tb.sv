@@ -6,10 +6,11 @@ module hsd_tb;
   typedef class Bench;
 
   localparam int UNIT_CYCLES = 8192;
-  localparam int UNITS = 10;
-  localparam int CASES = 12;
-  localparam int CONFIGS = 4;
-  localparam int EXPECTED_MAX = 32768;
+  localparam int UNITS = 17;
+  localparam int CASES = 14;
+  localparam int CONFIGS = 6;
+  localparam int COEFFICIENT_SETS = 5;
+  localparam int EXPECTED_MAX = 49152;
   localparam int ERROR_LIMIT = 12;
 
   localparam int ADDRESS_ID = 'h000;
@@ -112,7 +113,7 @@ module hsd_tb;
   logic [63:0] expected [EXPECTED_MAX];
   logic [63:0] cases [CASES];
   logic [47:0] configs [CONFIGS];
-  logic [15:0] coefficients [3 * 128];
+  logic [15:0] coefficients [COEFFICIENT_SETS * 128];
   logic [47:0] calibration_list [1025];
   logic [31:0] calibration_image [1024];
   bit          calibration_known [1024];
@@ -143,10 +144,19 @@ module hsd_tb;
   bit phase_check_on = 1'b0;
   int releases_checked = 0;
 
+  // The clk_qtr domain leaves reset at the ninth clk_core edge after rst_n rises, and hclk sees that through a
+  // synchronizer at least one hclk period later, so STATUS.DECODER_RESET must read set until then.
+  realtime decoder_ready_earliest = 0.0;
+
   always @(posedge clk_core) begin
     core_count = core_count + 1;
     last_core_rise = $realtime;
+    if (release_count > 0 && core_count == release_count + 9)
+      decoder_ready_earliest = $realtime + 20.0;
   end
+
+  always @(negedge rst_n)
+    decoder_ready_earliest = 1.0e15;
 
   always @(posedge rst_n)
     release_count = core_count;
@@ -832,6 +842,9 @@ module hsd_tb;
       do begin
         bus_read(ADDRESS_STATUS, status);
         polls++;
+        if ((status & DECODER_RESET) == 0 && response_time < decoder_ready_earliest)
+          fail($sformatf("STATUS.DECODER_RESET clear at clk_core edge %0d after the rst_n release",
+                         edge_after_release(core_count)));
       end while ((status & DECODER_RESET) != 0 && polls < 100);
       if ((status & DECODER_RESET) != 0)
         fail("STATUS.DECODER_RESET stays set");
@@ -1138,6 +1151,19 @@ module hsd_tb;
       expect_case(7);
       wait_taps_idle();
       wait_results(6000);
+
+      // Full-scale frames of 3 and 4 blocks, with every coefficient bit set in one of them and clear in the other
+      for (int number = 12; number < 14; number++) begin
+        set_control(1'b0, 1'b0);
+        load_registers(case_config(number));
+        load_coefficients(config_set(case_config(number)));
+        set_control(1'b1, 1'b0);
+        offsets = (number == 12) ? '{0, 400, 700, 1020} : '{1024, 10, 600, 0};
+        queue_frame(number, taps_free_edge() + 20, offsets, limits);
+        expect_case(number);
+        wait_taps_idle();
+        wait_results(6000);
+      end
       $display("%0d seam points compared", seam_points);
       finish_run(0);
     endtask
@@ -1714,6 +1740,25 @@ module hsd_tb;
       set_control(1'b0, 1'b0);
       wait_core_edges(800);
       close_segments();
+
+      // Misplaced starts of frame in two pairs of lanes two cycles apart
+      for (int trial = 0; trial < 24; trial++) begin
+        set_control(1'b1, 1'b0);
+        start = taps_free_edge() + 20;
+        offsets = '{0, 0, 0, 0};
+        limits = '{50, 50, 50, 50};
+        queue_frame(0, start, offsets, limits);
+        case (trial % 3)
+          0: offsets = '{0, 0, 2, 2};
+          1: offsets = '{0, 2, 0, 2};
+          default: offsets = '{2, 0, 0, 2};
+        endcase
+        queue_frame(0, start + 50, offsets, limits);
+        wait_until_edge(start + 200);
+        status_check(SOF_ERR, "STATUS after misplaced starts of frame two cycles apart");
+        bus_write(ADDRESS_STATUS, SOF_ERR);
+        set_control(1'b0, 1'b0);
+      end
       set_control(1'b1, 1'b0);
 
       // Coefficients changed while enabled
