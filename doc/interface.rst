@@ -220,7 +220,7 @@ Register map
      - ``STATUS``
      - R, W1C
      - 0
-     - ``[0] SKEW_ERR``, ``[1] SOF_ERR``, ``[2] TAG_ERR``, ``[3] FIFO_OVF`` (sticky, write 1 to clear); ``[8] DECODER_RESET`` (read only)
+     - ``[0] SKEW_ERR``, ``[1] SOF_ERR``, ``[2] TAG_ERR``, ``[3] FIFO_OVF`` (sticky, write 1 to clear); ``[8] DECODER_RESET`` (read only). ``TAG_ERR`` is a guard: the lanes run in lockstep, so no input sequence sets it.
    * - ``0x00C``
      - ``IRQ_MASK``
      - RW
@@ -262,7 +262,10 @@ zero. Their reset values are those of ``rst_n``, since they are held in the
 lanes.
 
 ``STATUS.DECODER_RESET`` is set while the ``clk_core`` or ``clk_qtr`` side
-is in reset, as seen in the ``hclk`` domain. It is set from the assertion
+is in reset, as seen in the ``hclk`` domain. After ``rst_n`` rises it stays
+set at least until one ``hclk`` period after the ninth ``clk_core`` edge,
+where the ``clk_qtr`` domain leaves reset, and clears within two further
+``hclk`` cycles of the synchronizer. It is set from the assertion
 of ``rst_n`` until both sides have left reset and the ``hclk`` domain has
 seen it, and also while ``hresetn`` holds the far ends of the bridge in
 reset.

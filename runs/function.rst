@@ -57,6 +57,9 @@ Mutants
    * - CI trial, commit ``2ddf07a``
      - 25 caught, 1 equivalent
      - passed
+   * - richer cases and checks (this commit)
+     - 28 caught
+     - 20 of 20 caught
 
 The survivors of the CI trial were two coefficient bits
 (``u_lane3.u_config.gain_table`` bit 8 stuck at 1 and ``dark_table`` bit 2
@@ -65,3 +68,29 @@ the strip tag latch condition in ``hsd_lane_result``, and the missing reset
 of the core-side ``ENABLE`` synchronizer. The bench's coefficients and
 images were too tame to reach the high bits: the next bench uses random
 coefficients over every bit and saturating images.
+
+The next bench adds two full-scale frames with random coefficients over
+every bit and their complement, spectra that saturate every band, a bound
+on when ``DECODER_RESET`` clears, and misplaced starts of frame two cycles
+apart. Two survivors remain, and neither changes a port while
+``test_mode`` is low:
+
+- ``u_lane3.u_result.divide_tag[0]`` with its load condition inverted: the
+  bit toggles in the seven cycles without a load, and ``res_tag`` samples it
+  after exactly six toggles, so the tag never differs.
+- ``u_bridge.u_sync_core_enable.q`` without reset: ``rst_core_n`` rises only
+  on a ``clk_core`` edge, by which time ``q`` has taken the reset value of
+  the first stage.
+
+A scratch monitor comparing each mutated signal with the original over all
+eleven runs saw no difference. Both stay listed here as survivors.
+
+Coverage
+--------
+
+``signoff run signoff/hsd.toml --only coverage`` gives 99.72% of lines (707
+of 709) and 97.79% of branches (310 of 317) over the eleven runs, against
+90% for each. What is not reached is the six ``test_mode`` reset bypasses
+in ``hsd_clocks`` (scan only) and the ``TAG_ERR`` event in the bridge,
+which no input can raise because all lanes share one sequencer, enable and
+reset.

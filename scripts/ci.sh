@@ -44,7 +44,7 @@ done
 ( step lane_flow make ci-flow NUM_CORES=4 > "$out/lane_flow.step" ) &
 flow_pid=$!
 
-step hsd_function signoff_only "$out/hsd_function.txt" signoff/hsd.toml --only lock,design,bench,mutants -j "$jobs" --out "$out/signoff_hsd"
+step hsd_function signoff_only "$out/hsd_function.txt" signoff/hsd.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/signoff_hsd"
 step hsd_lane_function signoff_only "$out/hsd_lane_function.txt" signoff/hsd_lane.toml --only lock,design,bench -j "$jobs" --out "$out/signoff_hsd_lane"
 step phase scripts/phase_check.sh -w "$out/phase"
 step phase_catches_late_qtr bash -c "! scripts/phase_check.sh -w $out/phase_fault -p tests/faults/qtr_enable_late.patch > $out/phase_fault.txt 2>&1 && grep '^PHASE FAIL' $out/phase_fault.txt"
