@@ -264,8 +264,8 @@ lanes.
 ``STATUS.DECODER_RESET`` is set while the ``clk_core`` or ``clk_qtr`` side
 is in reset, as seen in the ``hclk`` domain. After ``rst_n`` rises it stays
 set at least until one ``hclk`` period after the ninth ``clk_core`` edge,
-where the ``clk_qtr`` domain leaves reset, and clears within two further
-``hclk`` cycles of the synchronizer. It is set from the assertion
+where the ``clk_qtr`` domain leaves reset, and clears once that release has
+passed the two-stage synchronizer into ``hclk``. It is set from the assertion
 of ``rst_n`` until both sides have left reset and the ``hclk`` domain has
 seen it, and also while ``hresetn`` holds the far ends of the bridge in
 reset.
