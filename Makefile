@@ -83,7 +83,7 @@ $(LANE)/reports/placed.rpt: $(LANE_STAMPS)/report
 
 # Clock tree, for the views
 $(LANE_STAMPS)/cts: $(LANE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SETUP) $(LANE_SDC))
+	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SETUP) $(LANE_SDC) $(FLOW_DIR)/common/post_cts.tcl)
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts
 	$(call orfs,hsd_lane,$(RTL_FILES)) do-cts

@@ -28,10 +28,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/supplies.tcl
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the clock buffers too, so leaf clusters stay at 8 sinks. Timing repair after the tree
-# waits for the flow's post-tree constraint step.
+# waits for post_cts.tcl, which reads the constraints again against the built tree.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export HSD_SDC ?= $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
 
 # Reports
 export SKIP_REPORT_METRICS = 1
