@@ -57,8 +57,9 @@ whether it has run and with what result.
      - high
      - With ``test_mode`` high every generated reset comes from the ``rst_n``
        pin.
-     - Scan shift simulation through every chain at the top level on the
-       final netlist.
+     - Scan shift simulation through every chain at the top level
+       (``scripts/scan_check.sh``), run so far on the placed netlists; the
+       final netlist is still to come.
    * - DR5
      - Software loads coefficients while ``rst_n`` is low, or ``hresetn`` is
        asserted after the core end took a write but before its acknowledge
@@ -95,8 +96,9 @@ whether it has run and with what result.
      - medium
      - A phase testbench watches the three gate outputs of the divider on
        the RTL and the final netlist.
-     - ``make phase`` (``tb/hsd_phase_tb.sv``), seen to fail with the
-       ``clk_qtr`` enable decoded one count late.
+     - ``scripts/phase_check.sh`` (``tb/hsd_phase_tb.sv``) on the RTL in
+       CI, seen to fail with the ``clk_qtr`` enable decoded one count late;
+       the final netlist is still to come.
    * - DR9
      - Two 784.48 um banks side by side fix the lane width at about
        1,630 um. At 53% with 400,000 um\ :sup:`2` of cells a lane is

@@ -89,7 +89,7 @@ block of 16 rows (``FRAME.BLOCKS = 1``) to keep the runs short.
        changes from the next frame
      -
 
-The eleven runs take 7.7 s of wall time together. They also pass from
+The eleven runs take about 8 s of wall time together. They also pass from
 three random starts and from all ones under Verilator's
 ``--x-initial unique``, which is how the gate-level check starts them.
 
@@ -131,5 +131,10 @@ Mutants and coverage
 --------------------
 
 ``signoff`` draws its mutants from the RTL and reruns the testbench on
-each. The figures of the latest run are in the README, and survivors are
-listed in ``tb/pending`` until a better test catches them.
+each. In the latest run 28 of 30 mutants over all modules and 20 of 20 in
+control logic were caught, against bars of 26 and 14. The two survivors,
+a tag latch condition in ``hsd_lane_result`` and a missing reset on a
+synchronizer's second stage, change no port while ``test_mode`` is low;
+``runs/function.rst`` gives the reasoning and the monitor runs behind it.
+Coverage over the eleven runs is 99.72% of lines and 97.79% of branches.
+Both checks run in CI on every landing.

@@ -44,6 +44,9 @@ ideal clocks and placement parasitics, so it is an estimate.
 | lane cells (estimate 18,000) | INTERPOLATORS 2 to 4, nearest 18,000 | 20,607 at n = 2 (n = 3 and 4 are larger) | lane synthesis |
 | top cells (estimate 12,000) | limit 24,000 | 9,226 | top synthesis |
 | divider phase | fixed phase from reset | passes on RTL | `scripts/phase_check.sh` |
+| scan shift | every chain, no reset during shift | passes on both placed netlists | `scripts/scan_check.sh` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants` |
+| coverage | 90% of lines and branches | 99.7% and 97.8% | `signoff --only coverage` |
 | insertion delay, skew | 5.1 ns, 3.0 ns for hclk; 0.7 ns | not measured yet | open |
 | static IR drop | 2.0% lane, 1.0% top | not measured yet | open |
 
@@ -73,7 +76,7 @@ is installed by the project.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks (design, bench, mutants) at both levels, the lane through global placement with its checks, `signoff --early` at both levels, the phase and four-state checks, each with its deliberate fault |
+| `make ci` | the test command: function checks (design, bench, coverage, mutants) at both levels, the lane through global placement with its checks, `signoff --early` at both levels, the phase and four-state checks, each with its deliberate fault |
 | `make lane`, `make top` | each level through placement, its report and the lane's views |
 | `make check-floorplan` | both placed levels against the floorplan and scan targets |
 | `scripts/phase_check.sh [NETLIST]` | divider phase on the RTL or a netlist |
@@ -90,8 +93,8 @@ only when the content of its inputs changes.
 - A whole `signoff` run of either level, gate-level simulation,
   equivalence, crossings, power and IR drop.
 - Insertion delay and skew scripts, flat timing across the levels.
-- Coverage is not yet in CI.
-- Mutants: 25 of 30 caught in the last CI run against a bar of 26; the
-  survivors are listed in `tb/pending`.
-- The top's scan chains: stitched, but the floorplan check still reports
-  chains that it cannot trace to `scan_out` at the top.
+- Two mutants survive (a tag latch condition and a synchronizer reset);
+  neither changes a port, as `runs/function.rst` explains.
+- The scan shift has run on placed netlists only, and shift-mode timing of
+  the top's lockup latches is not checked yet.
+- `signoff/pending` lists every check that waits for the layout.
