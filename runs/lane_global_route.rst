@@ -59,3 +59,35 @@ filled. The fix is the one the flow still lacks: after the tree, set
 ``clock_tree_built`` and read the SDC again before any repair
 (``SKIP_CTS_REPAIR_TIMING = 1`` with our own post-tree step). The trial was
 stopped there.
+
+Third trial: clock tree, global and detailed route
+--------------------------------------------------
+
+With the constraints read again after the tree (the settings that commit
+``482e46e`` puts in the flow), the placed lane of commit ``2ddf07a`` went
+through the clock tree, global route and the stock detailed route in a
+scratch folder at six threads. Repair after the tree added 85 hold buffers,
+all at the banks' address and data pins. Repair after global route
+started at -0.058 ns (hold at a bank's ``A_DIN``) and ended with three
+buffers. Global route: no overflow (Metal2 45.1%, Metal3 43.5%).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 1591806 um.
+   5_2_route                       1186           2210 f3ec32189cac33478c28
+
+On the routed database, with parasitics estimated from the routing
+guides at the slow corner only (no extraction, no fast corner):
+
+.. code-block:: text
+
+   worst slack max 0.55
+   worst slack min 0.03
+   tns max 0.00
+
+Detailed route took 20 minutes and 2.2 GB. Not run: fill, antenna repair
+in the flow's own stage, extraction, the fast corner, GDS, and any
+sign-off check. The database is a scratch copy; the flow's own routing
+stage is the next step.

@@ -52,6 +52,17 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - n/a
      - 449,485
      - :doc:`lane_placement`
+   * - lane-4
+     - hsd_lane
+     - ``2ddf07a`` (flow of ``482e46e``)
+     - detailed route (trial)
+     - +0.55
+     - 0
+     - +0.03
+     - 0
+     - 0
+     - n/a
+     - :doc:`lane_global_route`
    * - top-1
      - hsd
      - ``2ddf07a``

@@ -38,6 +38,7 @@ ideal clocks and placement parasitics, so it is an estimate.
 | throughput | at least 28,901,376 points/s | 29,002,320 points/s | bench `workload` |
 | lane setup slack, slow corner, 8.62 ns | not negative | +0.90 ns (stack capture), +1.57 ns core to half | lane placement |
 | top setup slack, slow corner | not negative | +2.24 ns (clk_core to clk_half) | top placement |
+| lane routed (trial) | no DRC marker, setup and hold met | 0 router violations, +0.55 ns setup, +0.03 ns hold (slow corner, routing estimate, no extraction) | lane-4, `runs/lane_global_route.rst` |
 | lane utilization | 53% | 52.8% | lane placement |
 | channels between lanes | at most 40 um | 30 um | top placement |
 | die | about 5:1, derived | 7,577.76 x 1,357.02 um (5.6:1) | top placement |
