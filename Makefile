@@ -31,7 +31,7 @@ COMMON_SETUP = $(FLOW_DIR)/common/orfs.mk
 COMMON_FLOORPLAN = $(addprefix $(FLOW_DIR)/common/,tracks.tcl layers.tcl rows.tcl scan.tcl pins.tcl)
 COMMON_PLACE = $(addprefix $(FLOW_DIR)/common/,global_place.tcl spares.tcl scan_stitch.tcl supplies.tcl)
 
-.PHONY: all lane top lane-synth lane-floorplan lane-place lane-report lane-cts lane-views
+.PHONY: all lane top lane-synth lane-floorplan lane-place lane-report lane-cts lane-route lane-views
 .PHONY: top-synth top-floorplan top-place top-report
 all: lane top
 
@@ -51,6 +51,7 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
 lane-report: $(LANE)/reports/placed.rpt
 lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-route: $(LANE_RESULTS)/5_route.odb
 lane-views: $(LANE)/views/hsd_lane.lef
 
 $(LANE_STAMPS)/synth: FORCE
@@ -87,6 +88,14 @@ $(LANE_STAMPS)/cts: $(LANE_RESULTS)/3_place.odb FORCE
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts
 	$(call orfs,hsd_lane,$(RTL_FILES)) do-cts
+
+# Global and detailed route
+$(LANE_STAMPS)/route: $(LANE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/4_cts.odb $(LANE_SETUP) $(FLOW_DIR)/common/layers.tcl)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/route
+	$(call orfs,hsd_lane,$(RTL_FILES)) do-5_1_grt do-5_2_route
+	cp $(LANE_RESULTS)/5_2_route.odb $@
 
 # Abstract and timing views for the top
 # The views are taken after the clock tree, since a placed lane drives every register from one port buffer. Each Liberty

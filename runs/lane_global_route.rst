@@ -91,3 +91,8 @@ Detailed route took 20 minutes and 2.2 GB. Not run: fill, antenna repair
 in the flow's own stage, extraction, the fast corner, GDS, and any
 sign-off check. The database is a scratch copy; the flow's own routing
 stage is the next step.
+
+The same steps now stand in the Makefile as ``make lane-route``. Run from
+a fresh synthesis at eight threads, it wrote a routed database whose hash
+equals the trial's (``5_2_route  985 s  2468 MB  f3ec32189cac33478c28``),
+with no router violation.

@@ -23,15 +23,19 @@ registers (orange) along their pin rows. Both pictures are drawn by
 `scripts/layout_picture.py` from the placed databases of commit `2ddf07a`.
 
 **Status: not signed off.** Both levels are placed on the designed
-floorplan with setup met at the slow corner with ideal clocks. The clock
-trees, routing, GDS and a whole `signoff` run are the next work (see Open
-items).
+floorplan with setup met at the slow corner with ideal clocks, and the
+lane routes without a router violation in a trial. The top's clock trunk,
+routing of the top, GDS and a whole `signoff` run are the next work (see
+Open items).
 
 ## Targets and results
 
-Figures are from the flow and bench at commit `2ddf07a` (RTL of that
-commit), as recorded in [runs/](runs/runs.rst). Timing at placement uses
-ideal clocks and placement parasitics, so it is an estimate.
+The RTL has not changed since commit `2ddf07a`. Layout figures are from
+the flow at that commit (the routed trial with the post-tree step of
+`482e46e`), and function figures from the bench and cases of `ee6599d`;
+[runs/](runs/runs.rst) records each run. Timing at placement uses ideal
+clocks and placement parasitics, and the routed trial uses routing
+estimates, so both are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -79,6 +83,7 @@ is installed by the project.
 |---|---|
 | `make ci` | the test command: function checks (design, bench, coverage, mutants) at both levels, the lane through global placement with its checks, `signoff --early` at both levels, the phase and four-state checks, each with its deliberate fault |
 | `make lane`, `make top` | each level through placement, its report and the lane's views |
+| `make lane-route` | the lane through its clock tree, global and detailed route |
 | `make check-floorplan` | both placed levels against the floorplan and scan targets |
 | `scripts/phase_check.sh [NETLIST]` | divider phase on the RTL or a netlist |
 | `scripts/scan_check.sh CHAINS ODB [LANE_ODB]` | scan shift through every chain |
