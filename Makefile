@@ -31,47 +31,49 @@ COMMON_SETUP = $(FLOW_DIR)/common/orfs.mk
 COMMON_FLOORPLAN = $(addprefix $(FLOW_DIR)/common/,tracks.tcl layers.tcl rows.tcl scan.tcl pins.tcl)
 COMMON_PLACE = $(addprefix $(FLOW_DIR)/common/,global_place.tcl spares.tcl scan_stitch.tcl supplies.tcl)
 
-.PHONY: all lane top lane-synth lane-floorplan lane-place lane-report lane-cts lane-route lane-views
-.PHONY: top-synth top-floorplan top-place top-report
+.PHONY: all lane top lane-synth lane-floorplan lane-place lane-report lane-cts lane-route lane-final lane-views
+.PHONY: top-synth top-floorplan top-place top-report top-cts top-route top-final
 all: lane top
 
 # ---------------------------------------------------------------------------
 # hsd_lane
 
 LANE := $(BUILD)/hsd_lane
+LANE_RTL = $(foreach file,$(RTL_FILES),$(if $(filter hsd_lane% hsd_sram_512x64.sv,$(notdir $(file))),$(file)))
 LANE_RESULTS := $(LANE)/results
 LANE_STAMPS := $(LANE)/stamps
 LANE_SETUP := $(FLOW_DIR)/hsd_lane/config.mk $(COMMON_SETUP)
 LANE_SDC := $(PROJECT_DIR)/constraints/hsd_lane_func.sdc
 LANE_FLOORPLAN := $(addprefix $(FLOW_DIR)/hsd_lane/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) $(COMMON_FLOORPLAN)
 
-lane: lane-place lane-report lane-views
+lane: lane-place lane-report lane-final lane-views
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
 lane-report: $(LANE)/reports/placed.rpt
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 lane-route: $(LANE_RESULTS)/5_route.odb
+lane-final: $(LANE_RESULTS)/6_final.gds
 lane-views: $(LANE)/views/hsd_lane.lef
 
 $(LANE_STAMPS)/synth: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(LANE_SETUP) $(LANE_SDC))
+	$(call stamp,$@,$(LANE_RTL) $(LANE_SETUP) $(LANE_SDC))
 
 $(LANE_RESULTS)/1_synth.odb: $(LANE_STAMPS)/synth
-	$(call orfs,hsd_lane,$(RTL_FILES)) do-yosys-canonicalize do-yosys do-1_synth
+	$(call orfs,hsd_lane,$(LANE_RTL)) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_synth.v
 
 $(LANE_STAMPS)/floorplan: $(LANE_RESULTS)/1_synth.odb FORCE
 	$(call stamp,$@,$(LANE_RESULTS)/1_2_yosys.v $(LANE_SETUP) $(LANE_SDC) $(LANE_FLOORPLAN))
 
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_STAMPS)/floorplan
-	$(call orfs,hsd_lane,$(RTL_FILES)) do-floorplan
+	$(call orfs,hsd_lane,$(LANE_RTL)) do-floorplan
 
 $(LANE_STAMPS)/place: $(LANE_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$@,$(LANE_RESULTS)/2_floorplan.odb $(LANE_SETUP) $(LANE_SDC) $(COMMON_PLACE))
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place
-	$(call orfs,hsd_lane,$(RTL_FILES)) do-place
+	$(call orfs,hsd_lane,$(LANE_RTL)) do-place
 
 # Placed timing and figures
 $(LANE_STAMPS)/report: $(LANE_RESULTS)/3_place.odb FORCE
@@ -79,7 +81,7 @@ $(LANE_STAMPS)/report: $(LANE_RESULTS)/3_place.odb FORCE
 
 $(LANE)/reports/placed.rpt: $(LANE_STAMPS)/report
 	@mkdir -p $(dir $@)
-	$(call orfs,hsd_lane,$(RTL_FILES)) CORNERS=slow HSD_REPORT=$@ \
+	$(call orfs,hsd_lane,$(LANE_RTL)) CORNERS=slow HSD_REPORT=$@ \
 	  RUN_SCRIPT=$(FLOW_DIR)/common/report_placed.tcl RUN_LOG_NAME_STEM=placed_report run
 
 # Clock tree, for the views
@@ -87,27 +89,36 @@ $(LANE_STAMPS)/cts: $(LANE_RESULTS)/3_place.odb FORCE
 	$(call stamp,$@,$(LANE_RESULTS)/3_place.odb $(LANE_SETUP) $(LANE_SDC) $(FLOW_DIR)/common/post_cts.tcl)
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts
-	$(call orfs,hsd_lane,$(RTL_FILES)) do-cts
+	$(call orfs,hsd_lane,$(LANE_RTL)) do-cts
 
-# Global and detailed route
+# Global and detailed route, then filler cells
 $(LANE_STAMPS)/route: $(LANE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/4_cts.odb $(LANE_SETUP) $(FLOW_DIR)/common/layers.tcl)
+	$(call stamp,$@,$(LANE_RESULTS)/4_cts.odb $(LANE_SETUP) $(FLOW_DIR)/common/layers.tcl $(FLOW_DIR)/common/edge_diodes.tcl)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/route
-	$(call orfs,hsd_lane,$(RTL_FILES)) do-5_1_grt do-5_2_route
-	cp $(LANE_RESULTS)/5_2_route.odb $@
+	$(call orfs,hsd_lane,$(LANE_RTL)) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, its report and GDS
+$(LANE_STAMPS)/final: $(LANE_RESULTS)/5_route.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/5_route.odb $(LANE_SETUP))
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_STAMPS)/final
+	$(call orfs,hsd_lane,$(LANE_RTL)) do-finish do-gds
 
 # Abstract and timing views for the top
-# The views are taken after the clock tree, since a placed lane drives every register from one port buffer. Each Liberty
-# view is written in a session with its corner alone, because with several corners loaded every view takes the slow
-# corner's clock-to-output.
-$(LANE_STAMPS)/views: $(LANE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/4_cts.odb $(LANE_SETUP) $(FLOW_DIR)/common/abstract.tcl)
+# Each Liberty view is written in a session with its corner alone, because with several corners loaded every view takes
+# the slow corner's clock-to-output. The views come from the final database. CI synthesizes the top on views taken
+# after the clock tree (LANE_VIEW_STAGE=4_cts), since it does not route the lane.
+LANE_VIEW_STAGE ?= 6_final
+LANE_VIEW_INPUT = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_RESULTS)/6_final.gds,$(LANE_RESULTS)/4_cts.odb)
+
+$(LANE_STAMPS)/views: $(LANE_VIEW_INPUT) FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(LANE_SETUP) $(FLOW_DIR)/common/abstract.tcl)
 
 $(LANE)/views/hsd_lane.lef: $(LANE_STAMPS)/views
 	@mkdir -p $(dir $@)
-	for corner in slow fast typ; do \
-	  $(call orfs,hsd_lane,$(RTL_FILES)) CORNERS=$$corner HSD_VIEWS=$(LANE)/views \
+	for corner in fast typ slow; do \
+	  $(call orfs,hsd_lane,$(LANE_RTL)) CORNERS=$$corner HSD_VIEWS=$(LANE)/views HSD_VIEW_STAGE=$(LANE_VIEW_STAGE) \
 	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 
@@ -123,11 +134,14 @@ TOP_SDC := $(PROJECT_DIR)/constraints/hsd_func.sdc
 TOP_FLOORPLAN := $(addprefix $(FLOW_DIR)/hsd/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) $(COMMON_FLOORPLAN)
 LANE_VIEWS = $(LANE)/views/hsd_lane.lef $(wildcard $(LANE)/views/hsd_lane_*.lib)
 
-top: top-place top-report
+top: top-place top-report top-final
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-report: $(TOP)/reports/placed.rpt
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/synth: $(LANE)/views/hsd_lane.lef FORCE
 	$(call stamp,$@,$(TOP_RTL) $(TOP_SETUP) $(TOP_SDC) $(LANE_VIEWS))
@@ -156,6 +170,28 @@ $(TOP)/reports/placed.rpt: $(TOP_STAMPS)/report
 	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views CORNERS=slow HSD_REPORT=$@ \
 	  RUN_SCRIPT=$(FLOW_DIR)/common/report_placed.tcl RUN_LOG_NAME_STEM=placed_report run
 
+# Clock trunks, local trees and matching
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/3_place.odb $(TOP_SETUP) $(TOP_SDC) $(FLOW_DIR)/common/post_cts.tcl \
+	  $(FLOW_DIR)/hsd/clock.tcl $(FLOW_DIR)/hsd/clock_match.tcl $(LANE)/views/hsd_lane_latency_slow.tcl)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views do-cts
+
+# Global and detailed route, then filler cells
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SETUP) $(FLOW_DIR)/common/layers.tcl $(FLOW_DIR)/common/edge_diodes.tcl)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
+	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, its report and GDS with the lanes' GDS merged
+$(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/5_route.odb $(TOP_SETUP) $(LANE_RESULTS)/6_final.gds)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
+	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views LANE_GDS=$(LANE_RESULTS)/6_final.gds do-finish do-gds
+
 # ---------------------------------------------------------------------------
 # Checks
 
@@ -181,7 +217,7 @@ check-floorplan-catches: lane-place
 # Constraints that match nothing, unconstrained endpoints, illegal placement and open supplies, in both modes
 check-placed: lane-place
 	for mode in func shift; do \
-	  $(call orfs,hsd_lane,$(RTL_FILES)) CORNERS=slow HSD_SDC=$(PROJECT_DIR)/constraints/hsd_lane_$$mode.sdc \
+	  $(call orfs,hsd_lane,$(LANE_RTL)) CORNERS=slow HSD_SDC=$(PROJECT_DIR)/constraints/hsd_lane_$$mode.sdc \
 	    RUN_SCRIPT=$(FLOW_DIR)/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode run || exit 1; \
 	done
 

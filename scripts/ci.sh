@@ -57,7 +57,7 @@ if grep -q '^PASS' "$out/lane_flow.step"; then passed=$((passed + 1)); else fail
 
 step floorplan_catches make check-floorplan-catches
 step hsd_lane_early signoff_only "$out/hsd_lane_early.txt" signoff/hsd_lane.toml --early build/hsd_lane/results/3_place.odb --out "$out/early_hsd_lane"
-step hsd_synth make top-synth NUM_CORES=8
+step hsd_synth make top-synth NUM_CORES=8 LANE_VIEW_STAGE=4_cts
 step hsd_early signoff_only "$out/hsd_early.txt" signoff/hsd.toml --early build/hsd/results/1_synth.v --out "$out/early_hsd"
 
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"

@@ -3,6 +3,9 @@ include = "signoff/hsd_lane.limits.toml"
 design = "designs/hsd_lane.json"
 patience = 3
 
+# clk_half is clk_core passed one edge in two by the top's divider, in a fixed phase
+related_clocks = [["clk_core", "clk_half"]]
+
 [files]
 synth = "build/hsd_lane/results/1_synth.v"
 odb = "build/hsd_lane/results/6_final.odb"
@@ -73,3 +76,8 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+[[crossing]]
+scheme = "static"
+from = ["edge_west", "test_mode"]
+reason = "edge_west is tied per lane in the top, and test_mode is held for a whole test; neither changes while the lane runs"

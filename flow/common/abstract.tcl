@@ -1,14 +1,45 @@
-# Abstract and one corner's timing view of a block with its clock tree
+# Abstract and one corner's timing view of a block
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
-estimate_parasitics -placement
+
+# Constraints without port drivers
+# write_timing_model counts the input driver into every arc from a port, the clock ports too, which makes the top read
+# hold from the block better than flat timing does. The view is therefore written from the constraints less
+# set_driving_cell.
+set stage $::env(HSD_VIEW_STAGE)
+set file [open $::env(RESULTS_DIR)/$stage.sdc]
+set constraints [read $file]
+close $file
+regsub -all -line {^set_driving_cell .*$} $constraints "" constraints
+set file [open $::env(RESULTS_DIR)/${stage}_views.sdc w]
+puts $file $constraints
+close $file
+load_design $stage.odb ${stage}_views.sdc
+
+# Parasitics
+if { $stage == "6_final" } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 # The view holds the block's own delays only, so the clocks' source latency is left out.
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
+
+# Mean register latency of each clock, for the top's clock matching
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set file [open $::env(HSD_VIEWS)/$::env(DESIGN_NAME)_latency_$corner.tcl w]
+dict for {clock registers} [::clock_arrival::latencies] {
+  set values [lmap {pin corners} $registers { lindex [dict values $corners] 0 }]
+  set mean [expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values] }]
+  puts $file [format "set lane_latency(%s) %.4f" $clock [expr { $mean * 1e9 }]]
+}
+close $file
+
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
   $::env(HSD_VIEWS)/$::env(DESIGN_NAME)_$corner.lib
 

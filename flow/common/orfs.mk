@@ -22,6 +22,12 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan.tcl
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
+
+# Electrical repair
+# Routed wires carry more capacitance than the placement estimate: one bank output reached 66.7 fF against its 64 fF
+# limit after routing. Repair works 15% inside the Liberty limits.
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_place.tcl
 export HSD_SCAN_CHAINS = $(RESULTS_DIR)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/supplies.tcl
@@ -34,7 +40,14 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export HSD_SDC ?= $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
+# Hold is repaired to 0.2 ns: with 0.05 ns the routed lane still missed hold by up to 0.15 ns at the bank data pins.
+export HOLD_SLACK_MARGIN = 0.20
+
+# Routing
+# Diodes at the lane edge go in before global routing. Fill comes after detailed routing and uses filler cells only,
+# without decaps.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/edge_diodes.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Reports
 export SKIP_REPORT_METRICS = 1

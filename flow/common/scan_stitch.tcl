@@ -141,6 +141,36 @@ dict for {number order} $chains {
   utl::info FLW 922 "scan chain $number: [llength $order] flops"
 }
 
+# Scan port buffers
+# The chains reach their ports after the flow has buffered the ports, so a scan port that now meets a flop directly
+# gets a buffer of its own here.
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach port [$block getBTerms] {
+  if { ![string match "scan_*" [$port getName]] || [$port getNet] eq "NULL" } {
+    continue
+  }
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  set name "[string map {[ _ ] {}} [$port getName]]_buffer"
+  set buffer [odb::dbInst_create $block $port_buffer_master $name]
+  set port_net [odb::dbNet_create $block ${name}_net]
+  $port disconnect
+  $port connect $port_net
+  if { [$port getIoType] eq "INPUT" } {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  set pin_box [$port getBBox]
+  $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+  $buffer setPlacementStatus PLACED
+}
+
 # Lockup latches at the top
 # Chain 1 of each lane runs on the clk_core tree and chain 2 on the clk_half tree. A latch open while clk_core is low
 # holds the last chain 1 bit through the high phase, which covers the skew between the two trees in shift.

@@ -10,7 +10,7 @@ include $(FLOW_DIR)/common/orfs.mk
 # Lanes and calibration macros
 CALIBRATION = RM_IHPSG13_1P_1024x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(CALIBRATION).lef $(LANE_VIEWS)/hsd_lane.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(CALIBRATION).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(CALIBRATION).gds $(LANE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(CALIBRATION)_slow_1p08V_125C.lib $(LANE_VIEWS)/hsd_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(CALIBRATION)_fast_1p32V_m55C.lib $(LANE_VIEWS)/hsd_lane_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(CALIBRATION)_typ_1p20V_25C.lib $(LANE_VIEWS)/hsd_lane_typ.lib
@@ -39,3 +39,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_DIR)/common/layers.tcl
+
+# Clock trunks and matching
+export PRE_CTS_TCL = $(FLOW_DIR)/hsd/clock.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/hsd/clock_match.tcl

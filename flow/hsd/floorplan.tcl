@@ -24,8 +24,9 @@ set calibration_width [expr { [$calibration_master getWidth] / double($dbu) }]
 set centre_width [expr { ceil((2 * $calibration_width + 3 * 40.0) / $site_width) * $site_width }]
 
 # Core: four lanes in a row with channels, the centre between lanes 1 and 2, and the two bands
+# The outer lanes also get a channel at the core's ends, for the ties and wires of their outer edge-link pins.
 set channel $::env(HSD_CHANNEL)
-set core_width [expr { 4 * $lane_width + 2 * $channel + $centre_width }]
+set core_width [expr { 4 * $lane_width + 4 * $channel + $centre_width }]
 set core_width [expr { ceil($core_width / $site_width) * $site_width }]
 set core_height [expr { $::env(HSD_SOUTH_BAND) + $lane_height + $::env(HSD_NORTH_BAND) }]
 set core_height [expr { ceil($core_height / $row_height) * $row_height }]

@@ -18,8 +18,8 @@ proc instances_of { master_name } {
 }
 
 # Lanes
-# Lane 0 sits at the west end of the core and lane 3 at the east end. Lanes 0 and 1, and lanes 2 and 3, stand one channel
-# apart, and the centre lies between lanes 1 and 2.
+# Lane 0 sits one channel from the west end of the core and lane 3 one channel from the east end. Lanes 0 and 1, and
+# lanes 2 and 3, stand one channel apart, and the centre lies between lanes 1 and 2.
 set lanes [instances_of hsd_lane]
 if { [llength $lanes] != 4 } {
   utl::error FLW 906 "hsd needs 4 lanes, found [llength $lanes]"
@@ -27,10 +27,11 @@ if { [llength $lanes] != 4 } {
 set lane_master [[ord::get_db] findMaster hsd_lane]
 set lane_width [expr { [$lane_master getWidth] / double($dbu) }]
 set lane_bottom [expr { $core_bottom + $::env(HSD_SOUTH_BAND) }]
-set lane_left [list $core_left \
-  [expr { $core_left + $lane_width + $::env(HSD_CHANNEL) }] \
-  [expr { $core_right - 2 * $lane_width - $::env(HSD_CHANNEL) }] \
-  [expr { $core_right - $lane_width }]]
+set channel $::env(HSD_CHANNEL)
+set lane_left [list [expr { $core_left + $channel }] \
+  [expr { $core_left + $lane_width + 2 * $channel }] \
+  [expr { $core_right - 2 * $lane_width - 2 * $channel }] \
+  [expr { $core_right - $lane_width - $channel }]]
 foreach lane $lanes x $lane_left {
   place_macro -macro_name $lane -location [list $x $lane_bottom] -orientation R0 -exact
 }

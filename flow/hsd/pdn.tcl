@@ -13,7 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 carries chip power across the whole strip and is the block's supply pin layer.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
+# TopMetal1 pairs repeat every 25.2 um, so that each 30 um channel between lanes holds a VDD and a VSS strap for its rows.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 25.20 -offset 6.30
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.00 -pitch 60.00 -offset 20.00
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

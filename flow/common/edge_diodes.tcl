@@ -1,0 +1,58 @@
+# Antenna diodes at the partition edge
+# The lane's abstract carries no antenna values, so a net that crosses a lane's edge can break the antenna rule in the
+# joined GDS while each level's own check passes. Before global routing, a diode goes beside every gate that such a net
+# reaches: in the lane, the gates behind its input ports, and in the top, the gates that a lane output drives.
+
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+
+proc edge_gates { net } {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$master getType] == "CORE" && [$iterm isInputSignal] } {
+      lappend gates $iterm
+    }
+  }
+  return $gates
+}
+
+# Nets that cross the edge
+set edge_nets {}
+if { $::env(DESIGN_NAME) == "hsd_lane" } {
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] == "INPUT" && [$bterm getSigType] == "SIGNAL" && [$bterm getNet] != "NULL" } {
+      lappend edge_nets [$bterm getNet]
+    }
+  }
+} else {
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] != "BLOCK" || [[$inst getMaster] getName] != "hsd_lane" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend edge_nets [$iterm getNet]
+      }
+    }
+  }
+}
+
+# One diode beside each gate
+set diodes 0
+foreach net [lsort -unique $edge_nets] {
+  foreach gate [edge_gates $net] {
+    set inst [$gate getInst]
+    set diode [odb::dbInst_create $block $diode_master "edge_diode_$diodes"]
+    [$diode findITerm A] connect $net
+    set location [$inst getLocation]
+    $diode setLocation [lindex $location 0] [lindex $location 1]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+puts "edge_diodes: $diodes diodes on [llength [lsort -unique $edge_nets]] nets"
+
+global_connect
+detailed_placement
+check_placement -verbose
