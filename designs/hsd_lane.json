@@ -76,7 +76,8 @@
       "+test=bridge_reset",
       "+test=registers",
       "+test=overflow",
-      "+test=sof_err"
+      "+test=sof_err",
+      "+test=restart"
     ]
   },
   "spec": "doc/plan.rst",

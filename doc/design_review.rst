@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began,
 by reviewers who had no part in it and worked concrete cases through it.
-Each row gives the failing case they showed, its severity, the fix that the
+A second review of the plan during design found DR10 to DR12. Each row
+gives the failing case they showed, its severity, the fix that the
 specification in :doc:`plan` now carries, and the test or run that covers
 it. The last column names the check; :doc:`verification` and ``runs/`` say
 whether it has run and with what result.
@@ -108,7 +109,60 @@ whether it has run and with what result.
      - 53% governs as a target, and the outline is stated as derived.
      - The floorplan check's utilization figure and the die size in the
        README.
+   * - DR10
+     - ``rst_n`` falls just before a ``clk_core`` edge while ``p`` is odd.
+       Its asynchronous clear of ``p`` moves the gate enables of
+       ``clk_half`` and ``clk_qtr`` inside their latches' setup window, so
+       ``out_clk`` can carry a runt pulse into logic timed for 17.24 ns, and
+       the calibration macros can take a runt edge while their pins change.
+     - high
+     - ``rst_n`` is synchronized on both edges. ``p`` and the ``clk_core``
+       domain clear just after a ``clk_core`` edge, and the divided domains
+       one edge later, once both gates are shut. The decoder runs on for two
+       edges after ``rst_n`` falls.
+     - ``scripts/phase_check.sh`` (gate enables move only at ``clk_core``
+       edges) and ``scripts/xprop_check.sh`` (macro pins), both seen to fail
+       on the earlier design; bench runs ``reset_core`` and ``reset_both``.
+   * - DR11
+     - ``hresetn`` falls just before a ``clk_core`` edge while a coefficient
+       write is on the configuration bus. Its asynchronous clear of the
+       bridge's ``clk_core`` end clears some address and data bits while the
+       lane still takes the strobe, and a running lane stores a wrong value.
+       A calibration write meets the same at the macros' pins. ``rst_n``
+       can likewise change the inputs of the AHB state register between
+       ``hclk`` edges, and where it meets the far side's acknowledge it can
+       end a transfer with a one-cycle ERROR. The
+       coefficients do not survive ``rst_n``, so ``rst_n`` cannot leave a
+       wrong one.
+     - high
+     - ``hresetn`` is synchronized on both edges into ``clk_core`` and
+       ``clk_qtr``, and ``rst_n`` into ``hclk``, so every end of the bridge
+       clears at its own clock edges. A write already on the bus or at the
+       pins completes or has no effect.
+     - ``scripts/xprop_check.sh`` (``hresetn`` in each cycle of a
+       coefficient and a calibration write), seen to fail on the earlier
+       design; bench run ``bridge_reset``.
+   * - DR12
+     - ``ENABLE`` is cleared while a strip's points are in the lanes and set
+       again within about 180 ns. A lane drops its points only where it
+       sees the decoder stopped at its half-phase 0 and 7 edges, so results
+       of the old strip reach the FIFO after the restart and are sent, after
+       a gap, ahead of the next frame. A table access between the two writes
+       keeps ``ENABLE`` low long enough, with a margin of some ten ``hclk``
+       cycles that rests on the access's own latency.
+     - medium
+     - The decoder's enable is formed in ``clk_core`` and rises no earlier
+       than the third ``p = 15`` edge after it fell, and ``clk_qtr`` takes
+       that copy, so every old point meets a closed FIFO gate. A point that
+       meets a table access at the macros is dropped with the rest.
+     - Bench run ``restart`` (twelve restarts at spread phases, with a
+       calibration write, a read or nothing between), seen to fail on the
+       earlier design.
 
 The review also corrected one figure with no failing case: the macros'
 setup of about 0.9 ns applies to ``A_MEN`` and ``A_WEN``, while data and
-mask have negative setup and up to 1.2 ns of hold at the slow corner.
+mask have negative setup and up to 1.2 ns of hold at the slow corner. The
+second review's case of two peaks that trade strength between neighbouring
+points (1,000 and 990 at bands 5 and 10, then 990 and 1,000) did not fail:
+the peaks are put in band order and the thickness takes the magnitude. Bench
+run ``restart`` compares 72 such pairs.

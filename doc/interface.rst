@@ -24,7 +24,7 @@ Top-level ports
    * - ``rst_n``
      - in
      - async
-     - decoder reset, active low, asserted asynchronously
+     - decoder reset, active low, may change at any time
    * - ``tapK_data[11:0]``
      - in
      - clk_core
@@ -44,7 +44,7 @@ Top-level ports
    * - ``hresetn``
      - in
      - async
-     - AHB reset, active low, asserted asynchronously
+     - AHB reset, active low, may change at any time
    * - ``hsel``, ``haddr[12:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
      - in
      - hclk
@@ -119,9 +119,9 @@ lanes: no strip of that frame is started after it, so the rest of that
 frame is not sent. Points of a strip that had already started may still be
 sent.
 
-Pixels are taken only while ``CTRL.ENABLE`` is set, as seen in the
-``clk_core`` domain. When it is cleared, the lanes drop the frame in
-progress and wait for a start of frame after it is set again.
+Pixels are taken only while the decoder runs (see Enable). When
+``CTRL.ENABLE`` is cleared, the lanes drop the frame in progress and wait
+for a start of frame after it is set again.
 
 Result stream
 -------------
@@ -145,22 +145,26 @@ The result word:
      - the first point of a frame (point row 0, point column 0)
    * - 62
      - ``PEAK0_VALID``
-     - the lower peak was found
+     - the peak at the lower band was found
    * - 61
      - ``PEAK1_VALID``
-     - the upper peak was found
+     - the peak at the upper band was found
    * - 60
      - ``CLIPPED``
      - ``THICKNESS`` was limited to its largest value
    * - 59:40
      - ``HEIGHT0``
-     - calibration word ``[19:0]`` at the lower peak's position; 0 if not found
+     - calibration word ``[19:0]`` at the position of the peak at the lower band; 0 if not found
    * - 39:20
      - ``HEIGHT1``
-     - calibration word ``[19:0]`` at the upper peak's position; 0 if not found
+     - calibration word ``[19:0]`` at the position of the peak at the upper band; 0 if not found
    * - 19:0
      - ``THICKNESS``
      - ``|HEIGHT1 - HEIGHT0|`` times ``INDEX``; 0 unless both peaks were found
+
+The two peaks are given in band order whichever of them is stronger, so
+``HEIGHT0`` always belongs to the peak at the lower band, and ``THICKNESS``
+does not depend on which peak is the stronger one.
 
 A frame of ``R = 4 * S`` superpixel rows (S strips) gives S point rows of
 512 points, and every point is sent. Within a point row the order is lane 0
@@ -261,20 +265,32 @@ Fields that are not listed read as zero. ``DARK`` and ``GAIN`` read as
 zero. Their reset values are those of ``rst_n``, since they are held in the
 lanes.
 
-``STATUS.DECODER_RESET`` is set while the ``clk_core`` or ``clk_qtr`` side
-is in reset, as seen in the ``hclk`` domain. After ``rst_n`` rises it stays
-set at least until one ``hclk`` period after the ninth ``clk_core`` edge,
-where the ``clk_qtr`` domain leaves reset, and clears once that release has
-passed the two-stage synchronizer into ``hclk``. It is set from the assertion
-of ``rst_n`` until both sides have left reset and the ``hclk`` domain has
-seen it, and also while ``hresetn`` holds the far ends of the bridge in
-reset.
+``STATUS.DECODER_RESET`` is set while the ``clk_core`` or ``clk_qtr`` end
+of the bridge is in reset, as seen in the ``hclk`` domain. It is set from
+the second ``hclk`` edge after ``rst_n`` falls (the third when the
+synchronizer's first stage resolves late) until both ends have left reset
+and the ``hclk`` domain has seen it, and also while ``hresetn`` holds the far
+ends of the bridge in reset. The ``clk_qtr`` end first runs at the 18th
+``clk_core`` edge after ``rst_n`` rises, two ``clk_qtr`` edges after its
+domain, so the bit stays set at least until one ``hclk`` period after that
+edge.
+
+Enable. The decoder follows ``CTRL.ENABLE`` through a synchronizer into
+``clk_core``. It stops at the third ``clk_core`` edge after ``ENABLE`` is
+cleared (the fourth when the synchronizer resolves late), and the output
+FIFO takes no point after the next ``clk_qtr`` edge. Points that have not
+reached the FIFO by then are dropped, and the words in it are sent. The
+decoder starts at the first edge that ends ``p = 15`` once it sees
+``ENABLE`` set, but no earlier than the third such edge after it stopped,
+so that every point of the stopped frame has left the lanes and the merge.
+A start of frame is therefore always taken when it arrives at least 20
+``clk_core`` cycles after ``ENABLE`` is set and at least 53 cycles after it
+was last cleared.
 
 Configuration taken at enable. ``FRAME``, ``PEAK_MIN`` and ``INDEX`` are
-copied into the decoder when ``CTRL.ENABLE`` changes from 0 to 1 (as seen in
-the ``clk_core`` and ``clk_qtr`` domains, two to three cycles of each later).
-Writing them while the decoder is enabled has no effect until the next
-enable. ``BLOCKS`` values of 0 or above 96 are not supported.
+copied into the decoder when it starts. Writing them while the decoder is
+enabled has no effect until the next enable. ``BLOCKS`` values of 0 or above
+96 are not supported.
 
 Lane coefficients. A write to ``DARK`` or ``GAIN`` is passed to the lane in
 the ``clk_core`` domain and applies from the next pixel that the lane
@@ -285,10 +301,13 @@ it.
 
 Calibration table. Writes to ``CAL[A]`` go to both macros, so that both
 hold the same curve. Reads return macro 0, or macro 1 while ``CTRL.CAL_SEL``
-is set. The table is reached only while the decoder is disabled. The
-``clk_qtr`` side serves a request only once it sees ``ENABLE`` low, so an
-access just after clearing ``ENABLE`` waits for it. The macros are not
-reset, and their contents survive every reset.
+is set. The table is reached only while the decoder is stopped. The
+``clk_qtr`` side serves a request only once it has seen the decoder stop,
+so an access just after clearing ``ENABLE`` waits for it. A point of the
+stopped frame may still be on its way to the FIFO when the access takes
+both macros. It then reads the access's address, but it is dropped with the
+rest of the frame. The macros are not reset, and their contents survive
+every reset.
 
 Access outcomes
 ---------------
@@ -306,21 +325,28 @@ Access outcomes
    * - any access with ``hsize`` other than word
      - ERROR, nothing is written
    * - ``rst_n`` asserted while a ``DARK``, ``GAIN`` or ``CAL`` transfer waits
-     - ERROR; the write either happened once or did not happen
+     - ERROR, or OKAY if the far side had already taken it and the transfer ends within three ``hclk`` edges of the assertion; the write either happened once or did not happen
    * - ``hresetn`` asserted while such a transfer waits
      - the bus is reset; the write either happened once or did not happen
    * - a ``STATUS`` event in the cycle where software clears that bit
      - the bit stays set
    * - ``CTRL.ENABLE`` cleared while a frame streams
-     - points that have not reached the output FIFO are dropped; the FIFO drains
+     - points that have not reached the output FIFO when the decoder stops are dropped; the FIFO drains
+   * - ``CAL`` while points of the stopped frame are on their way to the FIFO
+     - the access is served as usual; a point that meets it at the macros is dropped
+   * - ``CTRL.ENABLE`` set again soon after it was cleared, with or without a ``CAL`` access between
+     - the decoder starts no earlier than the third ``p = 15`` edge after it stopped; no point of the stopped frame is sent
    * - a bank write and a stack read (inside a lane)
      - never meet: each has its own fixed slot
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously, and
-each must be held low for at least 80 ns (four ``hclk`` periods).
+``rst_n`` and ``hresetn`` may fall and rise at any time. Every domain takes
+them through a synchronizer and enters and leaves reset at its own clock
+edges, except the AHB slave and its registers, which ``hresetn`` clears at
+once. Each reset must be held low for at least 80 ns, and ``clk_core`` and
+``hclk`` must run meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -331,17 +357,25 @@ each must be held low for at least 80 ns (four ``hclk`` periods).
    * - ``rst_n``
      - Resets the divider, the sequencer, all four lanes (their coefficients
        to dark 0 and gain 1.0), the merge, the calibration pipeline, the FIFO
-       and the result port. ``out_valid`` is low from the assertion. In the
-       ``hclk`` domain it clears ``CTRL.ENABLE`` and the far ends of the
-       bridge, and sets ``STATUS.DECODER_RESET``; the other registers keep
-       their values. ``out_clk`` stops while ``rst_n`` is low: a pulse that is
-       high when ``rst_n`` falls ends at the next falling edge of
-       ``clk_core``, and no further pulse follows.
+       and the result port. The ``clk_core`` domain enters reset at the
+       second ``clk_core`` edge after ``rst_n`` falls (the third when the
+       synchronizer resolves late), and the ``clk_half`` and ``clk_qtr``
+       domains one edge later. Until then the decoder runs as usual, so
+       ``out_clk`` can rise at the first two (three) edges and words can be
+       transferred there. ``out_clk`` does not rise again while ``rst_n`` is
+       low, and ``out_valid`` is low from the reset of the ``clk_half``
+       domain. In the ``hclk`` domain ``rst_n`` clears ``CTRL.ENABLE`` and
+       the far ends of the bridge and sets ``STATUS.DECODER_RESET``, from
+       the second (third) ``hclk`` edge; the other registers keep their
+       values.
    * - ``hresetn``
-     - Resets the AHB slave and all registers (``CTRL.ENABLE`` is cleared,
-       so the decoder stops as described for ``ENABLE``), and both ends of
-       every bridge handshake. The lane coefficients and the calibration
-       table keep their values, and the divider keeps running.
+     - Resets the AHB slave and all registers at once (``CTRL.ENABLE`` is
+       cleared, so the decoder stops as described under Enable), and both
+       ends of every bridge handshake, the ``clk_core`` and ``clk_qtr`` ends
+       at the second (third) edge of their own clocks. The lane coefficients
+       and the calibration table keep their values, and a write that has
+       reached the far end is either completed there or has no effect. The
+       divider keeps running.
 
 After ``rst_n`` rises, ``out_clk`` has its first rising edge at the fourth
 ``clk_core`` rising edge, and then at every second edge. ``clk_qtr`` rises
@@ -396,7 +430,7 @@ reset synchronizer.
    * - ``cfg_enable``
      - in
      - clk_core
-     - ``CTRL.ENABLE`` synchronized
+     - the decoder runs: ``CTRL.ENABLE`` synchronized, rising only at ``p = 15`` (see Enable)
    * - ``cfg_blocks[6:0]``, ``cfg_peak_min[15:0]``
      - in
      - clk_core

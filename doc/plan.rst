@@ -115,8 +115,18 @@ The sequencer registers the lanes' pulses and decides at ``p = 14``, so a
 strip written in the last cycles of a period starts one period later. That
 delay is fixed and costs no rate. A misplaced start of frame ends the
 active and the queued frame at once and counts as that lane's start of
-frame, so it may also open a skew window. ``CTRL.ENABLE`` low holds the
-sequencer idle.
+frame, so it may also open a skew window.
+
+``CTRL.ENABLE`` low holds the sequencer idle and stops the decoder (see
+Bridge). A stopped lane drops the points in its window, search and divider
+stages at its next half-phase 0 edge and its result at the next half-phase
+7 edge, so a result loaded just before the stop is still read by the merge
+for one period. It arrives at the FIFO write, which the ``clk_qtr`` copy of
+the enable gates, at most 32 cycles after the stop. The decoder therefore
+starts again no earlier than the third ``p = 15`` edge after it stopped (33
+to 48 cycles later), and FIFO writes resume at least 41 cycles after the
+stop, so no point of the stopped frame is written even when ``ENABLE`` was
+low only briefly.
 
 Lane seams
 ----------
@@ -161,8 +171,11 @@ Band i (1 to 14) is a local maximum when ``v[i] > v[i-1]``,
 ``v[i] >= v[i+1]`` and ``v[i] >= PEAK_MIN``. Bands 0 and 15 never count,
 since a three-point fit needs both neighbours. Of the local maxima, the two
 with the largest values are kept, the lower band index winning a tie. They
-are then put in order of band index: peak 0 is the lower one. With one
-local maximum only peak 0 is found, and with none neither is.
+are then put in order of band index, whichever of them is stronger, so peak
+0 is the one at the lower band. Two points whose peaks at bands 5 and 10
+trade strength (1,000 and 990, then 990 and 1,000) therefore give the same
+two positions in the same order. With one local maximum only peak 0 is
+found, and with none neither is.
 
 For a peak at band i, with ``a = v[i-1]``, ``m = v[i]`` and ``e = v[i+1]``,
 the fit is the vertex of the parabola through the three points. With
@@ -199,7 +212,9 @@ read, or 0 for a peak that was not found. With both peaks found,
 ``t = (|HEIGHT1 - HEIGHT0| * INDEX) >> 12``
 
 and ``THICKNESS`` is t, or ``0xFFFFF`` with ``CLIPPED`` set when t does not
-fit 20 bits. Otherwise ``THICKNESS`` and ``CLIPPED`` are 0.
+fit 20 bits. Otherwise ``THICKNESS`` and ``CLIPPED`` are 0. Since the
+heights follow band order and t takes the magnitude, ``THICKNESS`` does not
+depend on which peak is the stronger one.
 
 Output
 ------
@@ -296,31 +311,59 @@ bypasses the divider for scan shift at 25 MHz.
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer on ``clk_core``, whose output is ``rst_core_n``. ``p`` counts
-from the next edge. ``rst_half_n`` and ``rst_qtr_n`` are released by
-``clk_core`` registers at the edges that end ``p = 2`` and ``p = 6`` of the
-first period (the third and seventh edges after ``rst_core_n`` rises). The
-divided clock does not tick on those edges, so each release path has a full
-``clk_core`` cycle to its first active edge. Counted from the ``clk_core`` edge after
-``rst_n`` rises as edge 1, the first ``clk_half`` edge is edge 4, the first
-``clk_qtr`` edge edge 6, and the domains are active from edges 3, 6 and 10.
+``rst_n`` may fall and rise at any time. It passes through a two-stage
+synchronizer on ``clk_core`` for both edges, whose output is
+``rst_core_n``, so the ``clk_core`` domain enters and leaves reset just
+after a ``clk_core`` edge. The divider's phase ``p`` is cleared with it,
+which closes both divided gates while ``clk_core`` is high and their latches
+are shut. An asynchronous clear of ``p`` could move a gate enable inside its
+latch's setup window and send a runt pulse on ``clk_half``, ``out_clk`` and
+``clk_qtr``. ``rst_half_n`` and ``rst_qtr_n`` are cleared by ``clk_core``
+registers one edge later, when no divided edge can follow, so the result
+port and the calibration macros see their last pulse whole and no pin of
+theirs moves near an edge. The decoder therefore runs on for two
+``clk_core`` edges after ``rst_n`` falls (three when the first stage
+resolves late), and the divided domains enter reset one edge after that.
+``clk_core`` must run while ``rst_n`` is low.
+
+``p`` counts from the edge after ``rst_core_n`` rises. ``rst_half_n`` and
+``rst_qtr_n`` are released by those ``clk_core`` registers at the edges that
+end ``p = 2`` and ``p = 6`` of the first period (the third and seventh edges
+after ``rst_core_n`` rises). The divided clock does not tick on those edges,
+so each release path has a full ``clk_core`` cycle to its first active
+edge. Counted from the ``clk_core`` edge after ``rst_n`` rises as edge 1,
+the first ``clk_half`` edge is edge 4, the first ``clk_qtr`` edge edge 6,
+and the domains are active from edges 3, 6 and 10.
 
 With ``test_mode`` high every generated reset is taken from ``rst_n``
 directly, so a pattern shifted through the synchronizer never resets the
 design. The lanes receive ``rst_core_n`` and ``rst_half_n`` from the top as
 timed inputs and hold no synchronizer, so all four leave reset together.
 
-``hresetn`` resets the AHB side. ``rst_n`` is also synchronized on ``hclk``,
-so the bridge knows the state of the decoder even while ``clk_core`` is
-stopped, and ``hresetn`` is synchronized on ``clk_core`` and ``clk_qtr``.
-Both ends of every handshake between ``hclk`` and the ratio clocks are reset
-by either reset. The hclk end marks its far side as unavailable from the
-assertion of either reset until the far side's own release has come back
-through a synchronizer, and an access in that time gets an ERROR response.
-The minimum reset length of 80 ns is four ``hclk`` periods: it lets the
-``hclk`` synchronizer see ``rst_n`` with a whole cycle to spare, and it is
-over nine ``clk_core`` periods and two ``clk_qtr`` periods.
+``hresetn`` resets the AHB slave and its registers asynchronously, as AMBA
+has it. ``rst_n`` is also synchronized on ``hclk``, so the bridge knows the
+state of the decoder even while ``clk_core`` is stopped, and ``hresetn`` is
+synchronized on ``clk_core`` and ``clk_qtr``. All three synchronizers take
+both edges. Both ends of every handshake between ``hclk`` and the ratio
+clocks are reset by either reset, each at its own clock edges. Otherwise
+``hresetn`` could clear some bits of the configuration bus just before a
+``clk_core`` edge at which a lane takes a coefficient write, and store a
+wrong value in a running lane. In the same way it could move the
+calibration macros' pins just before a ``clk_qtr`` edge, and ``rst_n``
+could change the inputs of the AHB state register between ``hclk`` edges
+and split its state. The ``clk_qtr`` copy of ``hresetn`` is cleared with the
+``clk_qtr`` domain, since ``clk_qtr`` stops while ``rst_n`` is low, so the
+``clk_qtr`` end of the bridge leaves reset two ``clk_qtr`` edges after its
+domain. The hclk end marks its far side as unavailable from the assertion of
+either reset until the far side's own release has come back through a
+synchronizer, and an access in that time gets an ERROR response.
+
+The minimum reset length of 80 ns covers the slowest synchronizer. It is
+over two ``clk_qtr`` periods, so the ``clk_qtr`` copy of ``hresetn`` takes
+at least one clean sample of it, and it is four ``hclk`` and over nine
+``clk_core`` periods. Every domain is then held in reset for at least one of
+its own cycles, and its flops clear at once. ``hclk`` and ``clk_core`` must
+run during a reset.
 
 Bridge
 ------
@@ -333,9 +376,14 @@ synchronized request, which makes them qualified by that synchronizer. Read
 data comes back the same way. Status events (skew, misplaced start of
 frame, tag and FIFO overflow) cross to ``hclk`` as toggles through
 two-stage synchronizers and set their sticky bits there. ``CTRL.ENABLE``
-crosses through two-stage synchronizers into ``clk_core`` and ``clk_qtr``,
-and ``FRAME``, ``PEAK_MIN`` and ``INDEX`` are copied on the synchronized
-rising edge of ``ENABLE``, so they are qualified by it.
+crosses through a two-stage synchronizer into ``clk_core``, where a register
+forms the decoder's enable. It falls at the next edge and rises at a
+``p = 15`` edge, no earlier than the third after it last fell (see Strip
+sequencing). ``clk_qtr`` takes that register at its next edge, a crossing
+between synchronous clocks with a single-cycle check, so both sides stop and
+start in a fixed order. ``FRAME``, ``PEAK_MIN`` and ``INDEX`` are copied
+when the enable rises, so they are qualified by the synchronizer. A
+calibration access is served only while the ``clk_qtr`` copy is low.
 
 Floorplan
 ---------

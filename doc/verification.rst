@@ -17,7 +17,8 @@ Every run compares every result word with the model, and checks in
 passing the ``out_clk`` phase after each release of ``rst_n`` (first rising
 edge at the fourth ``clk_core`` edge, then every second edge), that
 ``out_valid`` holds and ``out_data`` stays put while a word waits, that
-``out_valid`` is low from the assertion of ``rst_n``, that no extra word
+``out_clk`` stops and ``out_valid`` is low from the fourth ``clk_core`` edge
+after ``rst_n`` falls, that no extra word
 appears, and the two-cycle form of every ERROR response. Frames are one
 block of 16 rows (``FRAME.BLOCKS = 1``) to keep the runs short.
 
@@ -68,7 +69,8 @@ block of 16 rows (``FRAME.BLOCKS = 1``) to keep the runs short.
    * - ``bridge_reset``
      - each reset swept over every ``hclk`` cycle of a coefficient write, a
        calibration write and a calibration read
-     - ERROR where ``rst_n`` cuts a waiting transfer, a calibration write in
+     - ERROR where ``rst_n`` cuts a waiting transfer more than three
+       ``hclk`` cycles before its end, a calibration write in
        both macros or in neither, an access in the first cycle after each
        reset
      - DR5
@@ -88,8 +90,17 @@ block of 16 rows (``FRAME.BLOCKS = 1``) to keep the runs short.
      - ``SOF_ERR``, no strip started after a misplaced start, coefficient
        changes from the next frame
      -
+   * - ``restart``
+     - a frame with peaks that trade strength between neighbouring points,
+       then twelve frames in which ``ENABLE`` is cleared while strip 0's
+       points are on their way and set again at once, after a calibration
+       write, a calibration read or nothing, then a whole frame
+     - 72 pairs with equal heights in band order and equal thickness, only
+       an unbroken run of each stopped frame, the calibration words written
+       meanwhile
+     - DR12
 
-The eleven runs take about 8 s of wall time together. They also pass from
+The twelve runs take about 10 s of wall time together. They also pass from
 three random starts and from all ones under Verilator's
 ``--x-initial unique``, which is how the gate-level check starts them.
 
@@ -109,13 +120,21 @@ Own checks
    * - ``scripts/phase_check.sh``
      - phase testbench ``tb/hsd_phase_tb.sv``: every edge of the three gate
        outputs of ``u_clocks`` against the reset phase, over six releases at
-       different points of the ``clk_core`` cycle and resets in mid-run; on
-       the RTL, or on a netlist given as argument
-     - ``tests/faults/qtr_enable_late.patch`` (DR8)
+       different points of the ``clk_core`` cycle and resets in mid-run, and
+       every change of the divided gates' enables, which must fall in the
+       time step of a ``clk_core`` edge; on the RTL, or on a netlist given as
+       argument
+     - ``tests/faults/qtr_enable_late.patch`` (DR8), and the design with an
+       asynchronous clear of ``p`` (DR10)
    * - ``scripts/xprop_check.sh``
      - four-state Icarus run: no control output (``out_valid``,
-       ``hreadyout``, ``hresp``, ``irq``, ``out_clk``) is X or Z after reset
-     - ``tests/faults/out_valid_no_reset.patch``
+       ``hreadyout``, ``hresp``, ``irq``, ``out_clk``) is X or Z after reset,
+       and the configuration bus and the calibration macro pins change only
+       in the time step of a ``clk_core`` edge, under ``rst_n`` in mid-traffic
+       and ``hresetn`` in each ``hclk`` cycle of a coefficient and a
+       calibration write
+     - ``tests/faults/out_valid_no_reset.patch``, and the design with
+       asynchronously asserted bridge resets (DR10, DR11)
    * - ``scripts/scan_check.sh``
      - shifts a pattern through every chain of a stitched netlist with
        ``test_mode`` and ``scan_enable`` high, and flags any generated reset
@@ -131,10 +150,11 @@ Mutants and coverage
 --------------------
 
 ``signoff`` draws its mutants from the RTL and reruns the testbench on
-each. In the latest run 28 of 30 mutants over all modules and 20 of 20 in
-control logic were caught, against bars of 26 and 14. The two survivors,
-a tag latch condition in ``hsd_lane_result`` and a missing reset on a
-synchronizer's second stage, change no port while ``test_mode`` is low;
-``runs/function.rst`` gives the reasoning and the monitor runs behind it.
-Coverage over the eleven runs is 99.72% of lines and 97.79% of branches.
-Both checks run in CI on every landing.
+each. In the latest run 29 of 30 mutants over all modules and 20 of 20 in
+control logic were caught, against bars of 26 and 14. The survivor, a tag
+latch condition in ``hsd_lane_result``, changes no port while ``test_mode``
+is low; ``runs/function.rst`` gives the reasoning and the monitor runs behind
+it. Coverage over the twelve runs is 99.72% of lines and 97.81% of branches.
+What is left is the ``test_mode`` arm of each generated reset and the
+``TAG_ERR`` toggle, which no input sequence reaches. Both checks run in CI
+on every landing.

@@ -233,7 +233,39 @@ def edge_spectra(lane, coefficients):
     spectra.append([60000] * 16)
     spectra.append([3000, 2000, 2500] + [2500] * 13)
     spectra.append([100, 900, 100, 900, 100, 900, 100, 900, 100, 900, 100, 900, 100, 900, 100, 100])
+
+    # Two peaks that trade strength. Patch B lies three patches after A, so lane L + 1 shows B where lane L shows A.
+    stronger = common_level(1000, [5, 10], lane, coefficients)
+    weaker = common_level(990, [5, 10], lane, coefficients)
+    assert weaker < stronger
+    swap_a = [300] * 16
+    swap_a[5] = stronger
+    swap_a[10] = weaker
+    swap_b = list(swap_a)
+    swap_b[5] = weaker
+    swap_b[10] = stronger
+    spectra.insert(len(spectra) - 2, swap_a)
+    spectra.append(swap_b)
     return spectra
+
+
+def edge_patch(lane, column, patches):
+    return (column // 4 + 3 * lane) % patches
+
+
+def swap_pairs():
+    """Word offsets in a frame of unit 5 of the point pairs where lane L shows patch A and lane L + 1 patch B."""
+    count = len(edge_spectra(0, COEFFICIENT_SETS[0]))
+    pairs = []
+    for strip in range(4):
+        for column in range(model.LANE_COLUMNS):
+            if column % 4 == 0:
+                continue
+            for lane in range(3):
+                if (edge_patch(lane, column, count + 2) == count - 4
+                        and edge_patch(lane + 1, column, count + 2) == count - 1):
+                    pairs.append(strip * 512 + 4 * column + lane)
+    return pairs
 
 
 def edge_scene(seed):
@@ -245,7 +277,7 @@ def edge_scene(seed):
     for lane in range(4):
         spectra = edge_spectra(lane, coefficients)
         for column in range(model.LANE_COLUMNS):
-            patch = (column // 4 + 3 * lane) % (len(spectra) + 2)
+            patch = edge_patch(lane, column, len(spectra) + 2)
             for y in range(16):
                 for j in range(4):
                     x = lane * model.LANE_WIDTH + 4 * column + j
@@ -330,6 +362,9 @@ CASES = [
     (13, 5),
 ]
 
+# The case of unit 5 with configuration A, whose swapped peaks the restart run checks
+SWAP_CASE = 5
+
 # Cases whose results each run expects, for its calibration list
 RUNS = {
     "workload": [0, 4, 1, 5],
@@ -343,6 +378,7 @@ RUNS = {
     "registers": [0, 1, 8],
     "overflow": [2, 3],
     "sof_err": [5, 6, 7, 9],
+    "restart": [5, 0, 1],
 }
 
 
@@ -411,6 +447,19 @@ def main():
         positions.append(model.used_positions(frame, config))
     write_lines(os.path.join(args.out, "expected.hex"), expected)
     write_lines(os.path.join(args.out, "cases.hex"), table)
+
+    # Swapped peaks: both points of a pair give the same heights in band order and the same thickness
+    pairs = swap_pairs()
+    first = int(table[SWAP_CASE][4:10], 16)
+    for offset in pairs:
+        one = int(expected[first + offset], 16)
+        other = int(expected[first + offset + 1], 16)
+        assert one == other and (one >> 61) & 3 == 3
+        assert (one >> 40) & 0xFFFFF == calibration[5 * 64] & 0xFFFFF
+        assert (one >> 20) & 0xFFFFF == calibration[10 * 64] & 0xFFFFF
+    lines = ["%04x" % offset for offset in pairs]
+    lines.append("%04x" % SENTINEL)
+    write_lines(os.path.join(args.out, "peak_swap.hex"), lines)
 
     # Calibration entries per run, closed by address FFFF
     for run, cases in RUNS.items():

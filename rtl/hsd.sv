@@ -181,6 +181,7 @@ module hsd (
     .clk_core(clk_core_gated),
     .rst_core_n(rst_core_n),
     .link_core_rst_n(link_core_rst_n),
+    .p(p),
     .clk_qtr(clk_qtr),
     .rst_qtr_n(rst_qtr_n),
     .link_qtr_rst_n(link_qtr_rst_n),

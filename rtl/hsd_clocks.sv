@@ -1,9 +1,11 @@
-// Clock divider and reset release for every domain of the block.
+// Clock divider and the resets of every domain of the block.
 // Three gates of one cell type pass clk_core, every edge that ends an odd
 // superpixel phase p (clk_half) and every edge that ends p[1:0] = 3
-// (clk_qtr). The half and quarter resets are released by clk_core
-// registers at edges where their clock does not tick, which fixes the phase
-// of both divided domains against clk_core.
+// (clk_qtr). rst_n and hresetn reach every domain through a synchronizer,
+// so each domain enters and leaves reset at its own clock edges. The half
+// and quarter resets are released by clk_core registers at edges where their
+// clock does not tick, which fixes the phase of both divided domains against
+// clk_core.
 module hsd_clocks (
   input  logic       clk_core,
   input  logic       rst_n,
@@ -56,11 +58,14 @@ module hsd_clocks (
     .gated_clk(clk_qtr)
   );
 
-  // Core reset release
+  // Core reset
+  // Synchronize both edges of rst_n, since an asynchronous clear of p could
+  // move a gate enable inside its latch's setup window and cut a clk_half or
+  // clk_qtr pulse short.
   hsd_sync u_sync_core (
     .clk(clk_core_gated),
-    .rst_n(rst_n),
-    .d(1'b1),
+    .rst_n(1'b1),
+    .d(rst_n),
     .q(core_released)
   );
 
@@ -75,8 +80,11 @@ module hsd_clocks (
     end
   end
 
-  // Divided domain release
-  always_ff @(posedge clk_core_gated or negedge rst_core_n) begin
+  // Divided domain resets
+  // Assert them one edge after rst_core_n, once p has closed both gates, so
+  // that out_clk and the calibration macros get a whole last pulse and no pin
+  // moves near an edge.
+  always_ff @(posedge clk_core_gated) begin
     if (!rst_core_n) begin
       half_released <= 1'b0;
       qtr_released <= 1'b0;
@@ -94,24 +102,28 @@ module hsd_clocks (
   assign rst_qtr_n = test_mode ? rst_n : qtr_released;
 
   // Resets seen across the bus crossing
+  // Both edges are synchronized, so that no bridge end clears between the
+  // edges of the AHB slave, the lanes' configuration bus or the calibration
+  // macros. The clk_qtr copy of hresetn is cleared with its domain, since
+  // clk_qtr stops while rst_n is low.
   hsd_sync u_sync_decoder_hclk (
     .clk(hclk),
-    .rst_n(rst_n),
-    .d(1'b1),
+    .rst_n(1'b1),
+    .d(rst_n),
     .q(decoder_hclk_released)
   );
 
   hsd_sync u_sync_bus_core (
     .clk(clk_core_gated),
-    .rst_n(hresetn),
-    .d(1'b1),
+    .rst_n(1'b1),
+    .d(hresetn),
     .q(bus_core_released)
   );
 
   hsd_sync u_sync_bus_qtr (
     .clk(clk_qtr),
-    .rst_n(hresetn),
-    .d(1'b1),
+    .rst_n(rst_qtr_n),
+    .d(hresetn),
     .q(bus_qtr_released)
   );
 

@@ -2,14 +2,16 @@
 // Coefficient writes reach clk_core and calibration accesses reach clk_qtr
 // through four-phase request and acknowledge handshakes, with the address
 // and data held in hclk registers while the request is high. Status events
-// return as toggles, and ENABLE crosses as a level that also takes the frame
-// settings into the decoder on its rising edge.
+// return as toggles. ENABLE crosses into clk_core as a level that also takes
+// the frame settings into the decoder on its rising edge, and clk_qtr
+// follows the clk_core copy.
 module hsd_config_bridge (
   input  logic             hclk,
   input  logic             link_hclk_rst_n,
   input  logic             clk_core,
   input  logic             rst_core_n,
   input  logic             link_core_rst_n,
+  input  logic [3:0]       p,
   input  logic             clk_qtr,
   input  logic             rst_qtr_n,
   input  logic             link_qtr_rst_n,
@@ -67,6 +69,9 @@ module hsd_config_bridge (
   logic        qtr_alive_seen;
 
   logic        core_enable_seen;
+  logic        core_enable_next;
+  logic [1:0]  stopped_periods;
+  logic        drained;
   logic        coef_req_seen;
   logic        coef_ack;
   logic        coef_take;
@@ -75,7 +80,6 @@ module hsd_config_bridge (
   logic        sof_toggle;
   logic [1:0]  sof_hold;
 
-  logic        qtr_enable_seen;
   logic        cal_req_seen;
   logic        cal_ack;
   logic        cal_capture;
@@ -191,14 +195,26 @@ module hsd_config_bridge (
     .q(core_enable_seen)
   );
 
+  // Start the decoder only at the third p = 15 edge after it stopped. A lane
+  // result loaded just before the stop reaches the FIFO gate up to 32 cycles
+  // later, and a short ENABLE low must still drop it.
+  assign drained = (stopped_periods == 2'd2) & (p == 4'd15);
+  assign core_enable_next = core_enable_seen & (core_enable | drained);
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       core_enable <= 1'b0;
+      stopped_periods <= 2'd0;
       core_blocks <= 7'd96;
       core_peak_min <= 16'd0;
     end else begin
-      core_enable <= core_enable_seen;
-      if (core_enable_seen && !core_enable) begin
+      core_enable <= core_enable_next;
+      if (core_enable) begin
+        stopped_periods <= 2'd0;
+      end else if (p == 4'd15 && stopped_periods != 2'd2) begin
+        stopped_periods <= stopped_periods + 2'd1;
+      end
+      if (core_enable_next && !core_enable) begin
         core_blocks <= frame_blocks;
         core_peak_min <= peak_min;
       end
@@ -257,28 +273,23 @@ module hsd_config_bridge (
   end
 
   // clk_qtr end: enable and index
-  hsd_sync u_sync_qtr_enable (
-    .clk(clk_qtr),
-    .rst_n(rst_qtr_n),
-    .d(ctrl_enable),
-    .q(qtr_enable_seen)
-  );
-
+  // The clk_core copy crosses with a single-cycle check, since both clocks
+  // come from one divider.
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       qtr_enable <= 1'b0;
       qtr_index <= 16'h1000;
     end else begin
-      qtr_enable <= qtr_enable_seen;
-      if (qtr_enable_seen && !qtr_enable) begin
+      qtr_enable <= core_enable;
+      if (core_enable && !qtr_enable) begin
         qtr_index <= index;
       end
     end
   end
 
   // clk_qtr end: calibration handshake
-  // The macros are the decoder's while ENABLE is high, so a request waits
-  // until this side sees ENABLE low.
+  // The macros are the decoder's while it runs, so a request waits until
+  // this side has stopped.
   hsd_sync u_sync_cal_req (
     .clk(clk_qtr),
     .rst_n(link_qtr_rst_n),

@@ -1,4 +1,4 @@
-// Divider phase after rst_n release, watched at the three clock gate outputs
+// Divider phase around rst_n, watched at the three clock gate outputs and the enables of the divided ones
 `timescale 1ns/1ps
 
 // A flattened netlist keeps the gate instances as escaped names in hsd itself.
@@ -6,10 +6,14 @@
 `define GATE_CORE dut.\u_clocks.u_gate_core.u_cell .GCLK
 `define GATE_HALF dut.\u_clocks.u_gate_half.u_cell .GCLK
 `define GATE_QTR dut.\u_clocks.u_gate_qtr.u_cell .GCLK
+`define ENABLE_HALF dut.\u_clocks.u_gate_half.u_cell .GATE
+`define ENABLE_QTR dut.\u_clocks.u_gate_qtr.u_cell .GATE
 `else
 `define GATE_CORE dut.u_clocks.u_gate_core.u_cell.GCLK
 `define GATE_HALF dut.u_clocks.u_gate_half.u_cell.GCLK
 `define GATE_QTR dut.u_clocks.u_gate_qtr.u_cell.GCLK
+`define ENABLE_HALF dut.u_clocks.u_gate_half.u_cell.GATE
+`define ENABLE_QTR dut.u_clocks.u_gate_qtr.u_cell.GATE
 `endif
 
 module hsd_phase_tb;
@@ -21,6 +25,9 @@ module hsd_phase_tb;
   localparam int MAX_REPORTS = 20;
 
   localparam int GATES = 3;
+
+  // rst_n reaches the divider through a two-stage synchronizer, so the divider runs on for two edges after it falls.
+  localparam int RUN_ON_EDGES = 2;
 
   logic clk_core = 1'b0;
   logic rst_n;
@@ -80,6 +87,7 @@ module hsd_phase_tb;
 
   // Edge count since release
   int unsigned core_edge = 0;
+  int unsigned edges_in_reset = 0;
   realtime core_rise_time = 0.0;
   realtime core_fall_time = 0.0;
   bit checking = 1'b0;
@@ -149,6 +157,10 @@ module hsd_phase_tb;
     #(CORE_HALF_PERIOD);
     close_cycle();
     if (rst_n)
+      edges_in_reset = 0;
+    else
+      edges_in_reset++;
+    if (rst_n || (core_edge > 0 && edges_in_reset <= RUN_ON_EDGES))
       core_edge++;
     else
       core_edge = 0;
@@ -171,6 +183,23 @@ module hsd_phase_tb;
     always @(negedge gate_clk[gate]) begin
       falls[gate]++;
       fall_time[gate] = $realtime;
+    end
+  end
+
+  // Gate enables
+  // The gate latches are open while clk_core is low, so an enable that moves away from a rising edge can cut a
+  // pulse short. In a zero-delay run every legal change falls in the time step of a clk_core rising edge.
+  wire [1:0] gate_enable = {`ENABLE_QTR, `ENABLE_HALF};
+  int unsigned enable_changes = 0;
+
+  for (genvar gate = 0; gate < 2; gate++) begin : g_enable
+    always @(gate_enable[gate]) begin
+      if (checking) begin
+        enable_changes++;
+        if ($realtime != core_rise_time)
+          report($realtime, $sformatf("%s gate enable changed to %b %0.3f ns after a clk_core rising edge",
+                                      gate_name(gate + 1), gate_enable[gate], $realtime - core_rise_time));
+      end
     end
   end
 
@@ -234,7 +263,8 @@ module hsd_phase_tb;
 
     @(negedge clk_core);
     if (errors == 0 && checked_edges > 0)
-      $display("PHASE PASS: %0d releases, %0d gate edges checked", releases, checked_edges);
+      $display("PHASE PASS: %0d releases, %0d gate edges and %0d enable changes checked", releases, checked_edges,
+               enable_changes);
     else begin
       $display("PHASE FAIL: %0d mismatches, %0d releases, %0d gate edges checked", errors, releases, checked_edges);
       $fatal(1);

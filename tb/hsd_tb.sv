@@ -111,6 +111,8 @@ module hsd_tb;
   // Test data
   logic [47:0] pixels [UNITS * UNIT_CYCLES];
   logic [63:0] expected [EXPECTED_MAX];
+  logic [63:0] taken [EXPECTED_MAX];
+  logic [15:0] swap_offsets [129];
   logic [63:0] cases [CASES];
   logic [47:0] configs [CONFIGS];
   logic [15:0] coefficients [COEFFICIENT_SETS * 128];
@@ -144,19 +146,27 @@ module hsd_tb;
   bit phase_check_on = 1'b0;
   int releases_checked = 0;
 
-  // The clk_qtr domain leaves reset at the ninth clk_core edge after rst_n rises, and hclk sees that through a
-  // synchronizer at least one hclk period later, so STATUS.DECODER_RESET must read set until then.
+  // The clk_qtr end of the bridge first runs at the 18th clk_core edge after rst_n rises, and hclk sees that through
+  // a synchronizer at least one hclk period later, so STATUS.DECODER_RESET must read set until then.
   realtime decoder_ready_earliest = 0.0;
+
+  // The decoder runs on for up to three clk_core edges after rst_n falls.
+  localparam int RUN_ON_EDGES = 3;
+  int edges_in_reset = 0;
 
   always @(posedge clk_core) begin
     core_count = core_count + 1;
     last_core_rise = $realtime;
-    if (release_count > 0 && core_count == release_count + 9)
+    if (release_count > 0 && core_count == release_count + 18)
       decoder_ready_earliest = $realtime + 20.0;
+    if (!rst_n)
+      edges_in_reset++;
   end
 
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
     decoder_ready_earliest = 1.0e15;
+    edges_in_reset = 0;
+  end
 
   always @(posedge rst_n)
     release_count = core_count;
@@ -166,8 +176,8 @@ module hsd_tb;
 
   always @(posedge out_clk) begin
     out_rise_time = $realtime;
-    if (monitor_on && !rst_n)
-      Bench::fail("out_clk rose while rst_n is low");
+    if (monitor_on && !rst_n && edges_in_reset > RUN_ON_EDGES)
+      Bench::fail($sformatf("out_clk rose at clk_core edge %0d after rst_n fell", edges_in_reset));
   end
 
   always @(negedge clk_core) begin
@@ -193,16 +203,16 @@ module hsd_tb;
       Bench::fail("out_clk high after a falling edge of clk_core");
   end
 
-  // out_valid in reset
-  always @(negedge rst_n) begin
+  // out_valid in reset, from the edge after the decoder's last one
+  always @(posedge clk_core) begin
     #0.01;
-    if (monitor_on && out_valid)
-      Bench::fail("out_valid high after rst_n was asserted");
+    if (monitor_on && !rst_n && edges_in_reset == RUN_ON_EDGES + 1 && out_valid)
+      Bench::fail("out_valid high after the decoder entered reset");
   end
 
   always @(posedge out_valid)
-    if (monitor_on && !rst_n)
-      Bench::fail("out_valid rose while rst_n is low");
+    if (monitor_on && !rst_n && edges_in_reset > RUN_ON_EDGES)
+      Bench::fail("out_valid rose while the decoder is in reset");
 
   // No status event
   bit irq_forbidden = 1'b0;
@@ -298,7 +308,7 @@ module hsd_tb;
   logic [63:0] waiting_data = '0;
 
   always @(posedge out_clk) begin
-    if (monitor_on && rst_n && release_count > 0) begin
+    if (monitor_on && (rst_n || edges_in_reset <= RUN_ON_EDGES) && release_count > 0) begin
       if (word_waiting && !(out_valid && out_data == waiting_data))
         Bench::fail("out_valid dropped or out_data changed while the word waited for out_ready");
       if (out_valid && out_ready)
@@ -308,7 +318,7 @@ module hsd_tb;
     end
   end
 
-  always @(negedge rst_n)
+  always @(posedge rst_n)
     word_waiting = 1'b0;
 
   // out_ready stalls
@@ -687,6 +697,7 @@ module hsd_tb;
           if (segments[0].position == 0)
             segments[0].first_time = $realtime;
           count_seam(segments[0].position);
+          taken[segments[0].base + segments[0].position] = word;
           segments[0].position++;
           if (segments[0].position == segments[0].count)
             retire_segment();
@@ -707,6 +718,7 @@ module hsd_tb;
           fail($sformatf("case %0d: word beyond its last allowed point: %s", segments[0].number, describe(word)));
           return;
         end
+        taken[segments[0].base + segments[0].position] = word;
         fail($sformatf("case %0d point row %0d column %0d: expected %s, got %s", segments[0].number,
                        segments[0].position / 512,
                        128 * (segments[0].position % 4) + (segments[0].position % 512) / 4,
@@ -1262,7 +1274,7 @@ module hsd_tb;
       join
 
       // Transfer outcome
-      if (core && !aborted && assert_time < response_time - 20.0 && !error)
+      if (core && !aborted && assert_time < response_time - 60.0 && !error)
         fail($sformatf("transfer at %03h waiting when rst_n was asserted answered OKAY", haddr));
       if (transfer == TRANSFER_CAL_READ && !aborted) begin
         if (error && read_data !== 0)
@@ -1649,6 +1661,86 @@ module hsd_tb;
       finish_run(0);
     endtask
 
+    // Pairs of neighbouring output words whose two peaks trade strength, at bands 5 and 10 with flat neighbours
+    static task automatic check_swaps(int number);
+      logic [63:0] one;
+      logic [63:0] other;
+      int count;
+      count = 0;
+      while (count < 128 && swap_offsets[count] != 16'hFFFF) begin
+        one = taken[case_base(number) + int'(swap_offsets[count])];
+        other = taken[case_base(number) + int'(swap_offsets[count]) + 1];
+        if (one[62:61] != 2'b11 || other[62:61] != 2'b11 || one[59:0] != other[59:0]
+            || one[59:40] != calibration_image[5 * 64][19:0]
+            || one[39:20] != calibration_image[10 * 64][19:0])
+          fail($sformatf("swapped peaks at word %0d: %s, then %s", swap_offsets[count], describe(one),
+                         describe(other)));
+        count++;
+      end
+      if (count == 0)
+        fail("no pairs of swapped peaks listed");
+      $display("%0d pairs of points with swapped peak strengths compared", count);
+    endtask
+
+    // ENABLE cleared while a strip's points are on their way and set again at once, with a table access or none between
+    static task automatic run_restart();
+      longint start;
+      int offsets [4];
+      int limits [4];
+      logic [31:0] data;
+      logic [31:0] macro0;
+      logic [31:0] macro1;
+      int address;
+      irq_forbidden = 1'b1;
+      standard_setup(0, 4'hF);
+      set_ready(READY_STALLS);
+
+      // Swapped peak strengths
+      queue_aligned(5, core_count + 40);
+      expect_case(5);
+      wait_taps_idle();
+      wait_results(6000);
+      check_swaps(5);
+
+      // Strip 0 of each frame is written by pixel 2048, and its points leave the lanes over the next 2048 cycles.
+      offsets = '{0, 0, 0, 0};
+      limits = '{3072, 3072, 3072, 3072};
+      for (int trial = 0; trial < 12; trial++) begin
+        start = taps_free_edge() + 20;
+        queue_frame(0, start, offsets, limits);
+        expect_case(0, 0, 512);
+        wait_until_edge(start + 2200 + 61 * trial);
+        bus_write(ADDRESS_CTRL, 32'h0, 1'b1);
+        case (trial % 3)
+          0: calibration_write(scratch_address(trial), 32'($urandom), 1'b1);
+          1: begin
+            address = 64 * 5;
+            bus_read(ADDRESS_CAL + 4 * address, data, 1'b1);
+            if (data !== calibration_image[address])
+              fail($sformatf("CAL[%0d] read %08h while points were on their way, expected %08h", address, data,
+                             calibration_image[address]));
+          end
+          default: ;
+        endcase
+        bus_write(ADDRESS_CTRL, 32'h1, 1'b1);
+        wait_taps_idle();
+      end
+
+      // A whole frame after the last restart
+      queue_aligned(1, taps_free_edge() + 20);
+      expect_case(1);
+      wait_taps_idle();
+      wait_results(6000);
+      set_control(1'b0, 1'b0);
+      for (int trial = 0; trial < 12; trial += 3) begin
+        calibration_pair(scratch_address(trial), macro0, macro1);
+        if (macro0 !== calibration_image[scratch_address(trial)] || macro1 !== macro0)
+          fail($sformatf("CAL[%0d] reads %08h and %08h, written %08h", scratch_address(trial), macro0, macro1,
+                         calibration_image[scratch_address(trial)]));
+      end
+      finish_run(0);
+    endtask
+
     static task automatic run_overflow();
       longint start;
       int gap_low;
@@ -1786,6 +1878,7 @@ module hsd_tb;
     $readmemh("tests/cases/cases.hex", cases);
     $readmemh("tests/cases/configs.hex", configs);
     $readmemh("tests/cases/coefficients.hex", coefficients);
+    $readmemh("tests/cases/peak_swap.hex", swap_offsets);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("test %s, clk_core period %0.3f ns", test_name, period_ns);
@@ -1801,6 +1894,7 @@ module hsd_tb;
       "registers": Bench::run_registers();
       "overflow": Bench::run_overflow();
       "sof_err": Bench::run_sof_err();
+      "restart": Bench::run_restart();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

@@ -1,4 +1,5 @@
-// Four-state run: no control output of hsd may be X or Z once reset has been applied
+// Four-state run: no control output of hsd may be X or Z once reset has been applied, and no reset moves the
+// configuration bus or the calibration macro pins between clock edges
 `timescale 1ns/1ps
 
 module hsd_xprop_tb;
@@ -47,7 +48,7 @@ module hsd_xprop_tb;
   logic out_clk;
   logic [63:0] out_data;
   logic out_valid;
-  logic out_ready = 1'b1;
+  logic out_ready = 1'b0;
   logic [7:0] scan_out;
 
   assign hready = hreadyout;
@@ -119,6 +120,34 @@ module hsd_xprop_tb;
     if (out_valid === 1'b1 && out_ready)
       words++;
   end
+
+  // Configuration bus and calibration macro pins
+  // The lanes take the bus at every clk_core edge and the macros take their pins at clk_qtr edges, so a reset must
+  // not move them between edges. In a zero-delay run every legal change falls in the time step of a clk_core
+  // rising edge.
+  realtime core_rise_time = 0.0;
+  int unsigned pin_changes = 0;
+
+  always @(posedge clk_core)
+    core_rise_time = $realtime;
+
+  wire [24:0] config_bus = {dut.cfg_valid, dut.cfg_addr, dut.cfg_data};
+  wire [53:0] macro_pins = {dut.u_calib.u_cal0.enable, dut.u_calib.u_cal0.write, dut.u_calib.u_cal0.addr,
+                            dut.u_calib.u_cal1.addr, dut.u_calib.u_cal0.wdata};
+
+  task automatic check_change(string what);
+    pin_changes++;
+    if ($realtime != core_rise_time)
+      report($sformatf("%s changed %0.3f ns after a clk_core rising edge", what, $realtime - core_rise_time));
+  endtask
+
+  always @(config_bus)
+    if (checking)
+      check_change("configuration bus");
+
+  always @(macro_pins)
+    if (checking)
+      check_change("calibration macro pins");
 
   // Single AHB-Lite transfer, started just after an hclk edge
   task automatic ahb_access(bit write, logic [12:0] address, logic [31:0] data, logic [2:0] size, output logic [31:0] read_data, output logic error);
@@ -195,6 +224,8 @@ module hsd_xprop_tb;
     $timeformat(-9, 3, " ns", 0);
 
     // Both resets
+    // out_ready stays low until after the first release. The divided clocks tick before the reset reaches the
+    // divider, and with out_ready high they would give a result register that lacks its reset a known value.
     rst_n = 1'b0;
     hresetn = 1'b0;
     #(RESET_LENGTH);
@@ -203,6 +234,8 @@ module hsd_xprop_tb;
     hresetn = 1'b1;
     #(52.3);
     rst_n = 1'b1;
+    #(100.0);
+    out_ready = 1'b1;
 
     // Configuration
     @(posedge hclk);
@@ -249,8 +282,31 @@ module hsd_xprop_tb;
     ahb_write(CTRL, 32'd1);
     repeat (200) @(posedge clk_core);
 
+    // hresetn in each hclk cycle of a coefficient write and of a calibration write
+    ahb_write(CTRL, 32'd0);
+    for (int cycle = 1; cycle <= 16; cycle++) begin
+      wait_decoder_ready();
+      fork
+        if (cycle <= 8)
+          ahb_write(GAIN_1_3, 32'h0100 + cycle);
+        else
+          ahb_write(CAL_5, 32'h12345 + cycle);
+        begin
+          repeat ((cycle <= 8) ? cycle : cycle - 8) @(posedge hclk);
+          #(3.0 + 2.0 * cycle);
+          hresetn = 1'b0;
+          #(RESET_LENGTH);
+          hresetn = 1'b1;
+        end
+      join
+      @(posedge hclk);
+      #1;
+    end
+    wait_decoder_ready();
+
     if (errors == 0)
-      $display("XPROP PASS: %0d AHB transfers (%0d ERROR), %0d result words", transfers, error_responses, words);
+      $display("XPROP PASS: %0d AHB transfers (%0d ERROR), %0d result words, %0d bus and pin changes checked",
+               transfers, error_responses, words, pin_changes);
     else begin
       $display("XPROP FAIL: %0d unknown values or bus faults, %0d AHB transfers", errors, transfers);
       $fatal(1);
