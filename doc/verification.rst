@@ -19,7 +19,7 @@ edge at the fourth ``clk_core`` edge, then every second edge), that
 ``out_valid`` holds and ``out_data`` stays put while a word waits, that
 ``out_clk`` stops and ``out_valid`` is low from the fourth ``clk_core`` edge
 after ``rst_n`` falls, that no extra word
-appears, and the two-cycle form of every ERROR response. Frames are one
+appears, and the two-cycle form of every ERROR response. Most frames are one
 block of 16 rows (``FRAME.BLOCKS = 1``) to keep the runs short.
 
 .. list-table::
@@ -48,8 +48,10 @@ block of 16 rows (``FRAME.BLOCKS = 1``) to keep the runs short.
      - DR6
    * - ``seams``
      - two frames whose peaks jump at every lane border, with the west lanes
-       late, then the east lanes
-     - every point, 48 of them at point columns 127, 128, 255, 256, 383 and
+       late, then the east lanes, then the full-scale frames of 3 and 4
+       blocks, whose darks and gains cover every bit and whose samples also
+       saturate from each product bit above the 16-bit range alone
+     - every point, 216 of them at point columns 127, 128, 255, 256, 383 and
        384
      - DR7
    * - ``reset_core``
@@ -154,7 +156,10 @@ each. In the latest run 29 of 30 mutants over all modules and 20 of 20 in
 control logic were caught, against bars of 26 and 14. The survivor, a tag
 latch condition in ``hsd_lane_result``, changes no port while ``test_mode``
 is low; ``runs/function.rst`` gives the reasoning and the monitor runs behind
-it. Coverage over the twelve runs is 99.72% of lines and 97.81% of branches.
+it. The lane partition's own draw runs the same bench with the mutant in all
+four lanes, and 28 of 30 and 16 of 20 are caught there. Its six survivors
+change no port of ``hsd``, for reasons given in the same record. Coverage
+over the twelve runs is 99.72% of lines and 97.81% of branches.
 What is left is the ``test_mode`` arm of each generated reset and the
 ``TAG_ERR`` toggle, which no input sequence reaches. Both checks run in CI
 on every landing.

@@ -305,21 +305,39 @@ def full_scale_spectrum(rng, random_share):
             for b in range(16)]
 
 
+def deep_saturation_pixels(dark, gain):
+    """Raw pixels, per bit from 2^16 to 2^19 of the shifted product, that pass that bit alone beyond 16 bits."""
+    levels = []
+    for bit in range(16, 20):
+        pixels = [pixel for pixel in range(dark + 1, 4096)
+                  if (1 << bit) + 4096 <= ((pixel - dark) * gain) >> 8 < (1 << bit) + 32768]
+        if pixels:
+            levels.append(pixels)
+    return levels
+
+
 def full_scale_scene(seed, rows, coefficients):
-    """Random and two-peak spectra over the whole sample range, two-peak ones at the seams."""
+    """Random and two-peak spectra over the whole sample range, two-peak at the seams, some bands far beyond."""
     dark, gain = coefficients
     rng = random.Random(seed)
     frame = [[0] * model.ROW_WIDTH for _ in range(rows)]
+
+    # Deep saturation draws from a generator of its own, apart from the spectra
+    deep_rng = random.Random(seed + 1)
+    deep = [[deep_saturation_pixels(dark[lane][b], gain[lane][b]) for b in range(16)] for lane in range(4)]
     for lane in range(4):
         for strip in range(rows // 4):
             for column in range(model.LANE_COLUMNS):
                 at_seam = column in (0, 1, model.LANE_COLUMNS - 2, model.LANE_COLUMNS - 1)
                 spectrum = full_scale_spectrum(rng, 0.0 if at_seam else 0.4)
+                driven_deep = not at_seam and deep_rng.random() < 0.15
                 for r in range(4):
                     for j in range(4):
                         x = lane * model.LANE_WIDTH + 4 * column + j
                         b = 4 * r + j
                         frame[4 * strip + r][x] = raw_pixel(spectrum[b], dark[lane][b], gain[lane][b])
+                        if driven_deep and deep[lane][b] and deep_rng.random() < 0.5:
+                            frame[4 * strip + r][x] = deep_rng.choice(deep_rng.choice(deep[lane][b]))
     return frame
 
 

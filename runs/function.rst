@@ -45,6 +45,12 @@ of 28,901,376.
 Mutants
 -------
 
+Top level
+~~~~~~~~~
+
+``signoff run signoff/hsd.toml --only mutants`` draws from the whole
+design, lanes included, so a lane mutant sits in one lane only.
+
 .. list-table::
    :header-rows: 1
 
@@ -57,9 +63,12 @@ Mutants
    * - CI trial, commit ``2ddf07a``
      - 25 caught, 1 equivalent
      - passed
-   * - richer cases and checks (this commit)
+   * - richer cases and checks, commit ``6cdb16a``
      - 28 caught
      - 20 of 20 caught
+   * - resets on both edges (``7597bde``), deep saturation (this commit)
+     - 29 caught, 2 equivalent
+     - 20 of 20 caught, 2 equivalent
 
 The survivors of the CI trial were two coefficient bits
 (``u_lane3.u_config.gain_table`` bit 8 stuck at 1 and ``dark_table`` bit 2
@@ -69,10 +78,10 @@ of the core-side ``ENABLE`` synchronizer. The bench's coefficients and
 images were too tame to reach the high bits: the next bench uses random
 coefficients over every bit and saturating images.
 
-The next bench adds two full-scale frames with random coefficients over
+The next bench added two full-scale frames with random coefficients over
 every bit and their complement, spectra that saturate every band, a bound
 on when ``DECODER_RESET`` clears, and misplaced starts of frame two cycles
-apart. Two survivors remain, and neither changes a port while
+apart. Two survivors remained, and neither changes a port while
 ``test_mode`` is low:
 
 - ``u_lane3.u_result.divide_tag[0]`` with its load condition inverted: the
@@ -83,7 +92,82 @@ apart. Two survivors remain, and neither changes a port while
   the first stage.
 
 A scratch monitor comparing each mutated signal with the original over all
-eleven runs saw no difference. Both stay listed here as survivors.
+eleven runs saw no difference. From commit ``7597bde`` on, the prover shows
+the second one equivalent. The tag latch condition is the only survivor and
+stays listed here.
+
+Lane partition
+~~~~~~~~~~~~~~
+
+``signoff run signoff/hsd_lane.toml --only mutants`` draws from the lane's
+RTL and runs the top's bench with the mutated lane in all four places, so
+the four lanes carry the same mutant and still run in lockstep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+   * - first whole run, commit ``7597bde``
+     - 27 caught
+     - 16 caught, 1 equivalent
+   * - deep saturation in the full-scale frames (this commit)
+     - 28 caught
+     - 16 caught, 1 equivalent
+
+The full-scale frames saturated their samples only through the low bits of
+the product. Their pixels follow light levels of at most about 212,000
+sample units, well short of the 524,288 (2^19) at which the upper partial
+product in ``u_correct`` sets its bit 19. The mutant that drops that bit
+from the sum (survivor 28) therefore changed nothing. In units 10 to 16
+about one superpixel in seven now has bands driven so far that one bit from
+2^16 to 2^19 alone carries the sample over 65,535, and the ``seams`` run
+fails on that mutant at the 27th point of the first full-scale frame::
+
+   BENCH FAIL 548667.8 ns: case 12 point row 0 column 262: expected 783301ce63efffff (first 0 valid 11 clipped 1 h0 83301 h1 ce63e t fffff), got 783301cb296fffff (first 0 valid 11 clipped 1 h0 83301 h1 cb296 t fffff)
+
+Six survivors remain. None of them changes a port of ``hsd`` under any
+input that the specification allows. The top reads lane results only in
+rounds where all four are valid, compares the tags only with each other,
+and holds the sequencer in the same reset as the lanes:
+
+- ``u_result.res_valid`` without reset (109) keeps its value through a
+  reset until the first result load after it, at the 18th ``clk_core`` edge
+  after ``rst_n`` rises. The merge judges a round only in slot 0, and its
+  first slot-0 edge after the reset is the 22nd.
+- ``u_input.stat_sof`` without reset (108) can stay high only until the
+  first ``clk_core`` edge in reset, since the tap registers that drive it
+  are reset. The sequencer, which reads it, is held by the same
+  ``rst_core_n``.
+- ``done`` stuck at 1 in the found flag of peak 0 (1) sets that flag in
+  results that are not valid. The four lanes share the sequencer, enable and
+  reset, so their valid flags are always equal, a round with an invalid
+  result never qualifies, and the flag never reaches the FIFO.
+- ``res_tag`` loaded at every ``clk_half`` edge (93) follows the divide
+  stage's tag instead of taking it only at the edge that ends p = 15. The
+  divide stage changes at the edge that ends p = 1, so at the p = 3 edges,
+  where the merge reads the tags, the register still holds the tag from
+  before that change, which is what the original loaded at p = 15.
+- ``u_arbiter.column_zero`` without reset (16), and inverted at every edge
+  while the lane is disabled (106), matters only for the stack loads and
+  for the first-point flag of a valid point. Both follow ``strip_active``,
+  which is low after a reset and while the lane is disabled, and which a
+  strip start sets together with ``column_zero``. A load that was already
+  decided when the lane is disabled fills the window of a point that never
+  becomes valid, and the next strip starts at lane column 0, which loads
+  all four stacks afresh.
+
+A scratch copy of the bench logged every change of the top's outputs and of
+the four lanes' outputs after each clock edge, in all twelve runs and from
+the all-ones start that the mutant runs use. For all six mutants the top's
+outputs matched the original's at every edge. The lanes' outputs differed
+as described for 1, 93 and 109, and not at all for 16, 106 and 108. Mutant
+108 shows at a lane port only when a reset falls in the cycle of a start of
+frame, which no run does, and it would still be masked by the sequencer's
+reset. So 1, 93, 108 and 109 change lane ports that the top masks, which
+only a bench of the lane alone could watch. All six stay listed here as
+survivors.
 
 Coverage
 --------
