@@ -92,11 +92,15 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts
 	$(call orfs,hsd_lane,$(LANE_RTL)) do-cts
 
 # Global and detailed route, then filler cells
+# The ECO stage then mends what the extracted parasitics still show, on the routed database.
 $(LANE_STAMPS)/route: $(LANE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/4_cts.odb $(LANE_SETUP) $(FLOW_DIR)/common/layers.tcl $(FLOW_DIR)/common/edge_diodes.tcl)
+	$(call stamp,$@,$(LANE_RESULTS)/4_cts.odb $(LANE_SETUP) $(FLOW_DIR)/common/layers.tcl $(FLOW_DIR)/common/edge_diodes.tcl \
+	  $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/hsd_lane/eco.tcl)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/route
 	$(call orfs,hsd_lane,$(LANE_RTL)) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,hsd_lane,$(LANE_RTL)) RUN_SCRIPT=$(FLOW_DIR)/hsd_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(LANE_RESULTS)/5_route_eco.odb $@
 
 # Final database, its report and GDS
 $(LANE_STAMPS)/final: $(LANE_RESULTS)/5_route.odb FORCE
@@ -180,10 +184,13 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 
 # Global and detailed route, then filler cells
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SETUP) $(FLOW_DIR)/common/layers.tcl $(FLOW_DIR)/common/edge_diodes.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SETUP) $(FLOW_DIR)/common/layers.tcl $(FLOW_DIR)/common/edge_diodes.tcl \
+	  $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/hsd/eco.tcl)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views RUN_SCRIPT=$(FLOW_DIR)/hsd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(TOP_RESULTS)/5_route_eco.odb $@
 
 # Final database, its report and GDS with the lanes' GDS merged
 $(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds FORCE
@@ -191,6 +198,103 @@ $(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds FORC
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final
 	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views LANE_GDS=$(LANE_RESULTS)/6_final.gds do-finish do-gds
+
+# ---------------------------------------------------------------------------
+# Own checks on the final layout
+
+FLAT = bash $(PROJECT_DIR)/scripts/flat_timing.sh
+FLAT_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef
+UTILIZATION = openroad -no_init -no_splash -python -exit $(PROJECT_DIR)/scripts/utilization.py
+CHECKS := $(BUILD)/checks
+
+.PHONY: own-checks flat-timing clock-check utilization own-checks-catch flat-timing-catches clock-check-catches
+.PHONY: utilization-catches
+
+# The final stage writes the database and SPEF beside the GDS.
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef: $(LANE_RESULTS)/6_final.gds ;
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.gds ;
+
+own-checks: flat-timing clock-check utilization
+
+flat-timing: $(FLAT_INPUTS)
+	$(FLAT) -w $(BUILD)/flat_timing timing $(FLAT_INPUTS)
+
+clock-check: $(FLAT_INPUTS)
+	$(FLAT) -w $(BUILD)/clock_check clocks $(FLAT_INPUTS)
+
+utilization: $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	$(UTILIZATION) $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.odb --final $(LANE_RESULTS)/6_final.odb
+
+# Deliberate faults
+# lane_clock_late.tcl brings clk_core into lane 1 about 1 ns late, and floorplan_squeezed.py cuts the lane core to 80% of
+# its height and moves lane 1 20 um west. Each check must fail on them where the fault is.
+own-checks-catch: flat-timing-catches clock-check-catches utilization-catches
+
+flat-timing-catches: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS)
+	! $(FLAT) -f $(PROJECT_DIR)/tests/faults/lane_clock_late.tcl -w $(CHECKS)/flat_timing_fault timing $(FLAT_INPUTS) \
+	  > $(CHECKS)/flat_timing_fault.log 2>&1
+	grep "^FLAT FAIL" $(CHECKS)/flat_timing_fault.log
+	grep -E "^edge [a-z]+ [a-z]+ u_lane1 hold: -" $(CHECKS)/flat_timing_fault.log
+	! grep "did not run" $(CHECKS)/flat_timing_fault.log
+
+clock-check-catches: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS)
+	! $(FLAT) -f $(PROJECT_DIR)/tests/faults/lane_clock_late.tcl -w $(CHECKS)/clock_check_fault clocks $(FLAT_INPUTS) \
+	  > $(CHECKS)/clock_check_fault.log 2>&1
+	grep "^CLOCKS FAIL" $(CHECKS)/clock_check_fault.log
+	grep -E "^clock clk_core [a-z]+: .* insertion [0-9.]+ ns at u_lane1/" $(CHECKS)/clock_check_fault.log
+	! grep "did not run" $(CHECKS)/clock_check_fault.log
+
+utilization-catches: $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(CHECKS)
+	openroad -no_init -no_splash -python -exit $(PROJECT_DIR)/tests/faults/floorplan_squeezed.py \
+	  $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.odb $(CHECKS)/hsd_lane_squeezed.odb $(CHECKS)/hsd_squeezed.odb
+	! $(UTILIZATION) $(CHECKS)/hsd_lane_squeezed.odb $(CHECKS)/hsd_squeezed.odb > $(CHECKS)/utilization_fault.log 2>&1
+	grep "^UTILIZATION FAIL: lane utilization" $(CHECKS)/utilization_fault.log
+	grep -E "^UTILIZATION FAIL: .*channel u_lane1 to [^ ]+ [0-9.]+ um over 40 um" $(CHECKS)/utilization_fault.log
+
+# ---------------------------------------------------------------------------
+# Sign-off and hand-off
+
+.PHONY: signoff handoff
+
+# Both levels to GDS, then the signoff command and the own checks (outside CI, hours)
+# The own checks' deliberate faults run after them, whatever the verdict.
+signoff: lane-final lane-views top-final
+	status=0; bash scripts/signoff.sh || status=1; $(MAKE) own-checks-catch || status=1; exit $$status
+
+HANDOFF := $(BUILD)/handoff
+SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# GDS, abstract, Liberty per corner, netlist, parasitics and constraints of both modes, for the block and for the lane
+handoff: $(HANDOFF)/hsd.lef
+
+$(HANDOFF)/hsd.lef: $(TOP_RESULTS)/6_final.gds $(LANE)/views/hsd_lane.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/hsd_lane
+	for corner in fast typ slow; do \
+	  $(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views CORNERS=$$corner HSD_VIEWS=$(HANDOFF) HSD_VIEW_STAGE=6_final \
+	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/hsd.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/hsd.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/hsd.spef
+	cp $(LANE)/views/hsd_lane.lef $(LANE)/views/hsd_lane_*.lib $(HANDOFF)/hsd_lane/
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/hsd_lane/hsd_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/hsd_lane/hsd_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/hsd_lane/hsd_lane.spef
+	for mode in func shift; do \
+	  held=$$([ $$mode = func ] && echo $(PROJECT_DIR)/constraints/hsd_func_mode.sdc); \
+	  HSD_DESIGN=hsd_lane HSD_NETLIST=$(LANE_RESULTS)/6_final.v HSD_SPEF=$(LANE_RESULTS)/6_final.spef \
+	    HSD_LIBS="$(SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	    HSD_SDCS="$(PROJECT_DIR)/constraints/hsd_lane_$$mode.sdc $$held" HSD_OUT=$(HANDOFF)/hsd_lane/hsd_lane_$$mode.sdc \
+	    sta -no_init -no_splash -exit $(PROJECT_DIR)/scripts/handoff_sdc.tcl > $(HANDOFF)/hsd_lane_$$mode.sdc.log 2>&1 || exit 1; \
+	  HSD_DESIGN=hsd HSD_NETLIST=$(TOP_RESULTS)/6_final.v HSD_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    HSD_LIBS="$(SRAM_LIBS)/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib $(LANE)/views/hsd_lane_slow.lib" \
+	    HSD_SDCS="$(PROJECT_DIR)/constraints/hsd_$$mode.sdc $$held" HSD_OUT=$(HANDOFF)/hsd_$$mode.sdc \
+	    sta -no_init -no_splash -exit $(PROJECT_DIR)/scripts/handoff_sdc.tcl > $(HANDOFF)/hsd_$$mode.sdc.log 2>&1 || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Checks

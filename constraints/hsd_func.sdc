@@ -79,7 +79,7 @@ set_output_delay {*}$outside -max 8.000 [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min 0.000 [get_ports {scan_out[7]}]
 
 # Asynchronous and static inputs
-# rst_n and hresetn are asserted asynchronously and released through synchronizers, and test_mode and scan_enable do not
+# rst_n and hresetn enter every domain through synchronizers, on both edges, and test_mode and scan_enable do not
 # change while the block runs. Each is bounded to one clk_core period and its hold check is dropped. The zero input delays
 # only give the ports a clock, so that the endpoints they alone reach count as constrained.
 set_input_delay -clock clk_core 0.000 [get_ports {rst_n test_mode scan_enable}]

@@ -390,8 +390,10 @@ Floorplan
 
 The outline is a strip between the sensor receiver (south) and the
 frame-store controller (north), with the lanes in a row and the top's logic
-and macros in the centre. From west to east it holds lane 0, a 30 um
-channel, lane 1, the centre, lane 2, a channel and lane 3.
+and macros in the centre. From west to east it holds a 30 um channel,
+lane 0, a channel, lane 1, the centre, lane 2, a channel, lane 3 and a
+last channel. The channels at the two ends hold the tie cells and wires of
+the outer lanes' unused edge-link inputs, whose pins face the die edge.
 
 A lane's 2 x 2 array of banks fixes its width. A 512 x 64 macro is
 784.48 x 191.34 um, so two side by side with halos come to about 1,630 um.
@@ -434,11 +436,26 @@ shared as 2.0% inside a lane and 1.0% in the top.
 Clock distribution. ``clk_core`` and ``clk_half`` leave the divider as a
 balanced H along the south band, with branch points in the channels between
 lanes 0 and 1 and between lanes 2 and 3, so that the four lanes' clock
-ports see the same delay. The top's own sinks are delayed to match the
-lanes. The budget from the ``clk_core`` pin to a lane register is about
-0.6 ns for the root and gate, 1.6 ns for the trunk and 2.4 ns inside the
-lane, 4.6 ns against the limit of 5.1 ns. ``hclk`` stays in the centre,
-within 3.0 ns.
+ports see the same delay. Each trunk is a chain of ``sg13g2_buf_16``
+repeaters about 450 um apart, with the root buffer midway between the two
+branch points and the same number of repeaters on every path
+(``flow/hsd/clock.tcl``). The top's own registers of each ratio clock hang
+on a local root beside the divider, and the tree builder builds only below
+the local roots and ``hclk``. After the tree, buffers go in ahead of each
+local root until the mean arrival of the top's registers reaches the mean
+arrival of the lanes' registers, which is the arrival at the lane pin plus
+the lane's mean register latency from its slow view
+(``flow/hsd/clock_match.tcl``). ``clk_qtr`` is matched to the lanes'
+``clk_half`` registers, since lane results cross from ``clk_half`` into the
+merge. The scan lockup latches hang on their lane's ``clk_core`` pin net,
+and ``out_clk`` is taken from the tree one level above the ``out_valid``
+register, so that the result port's clock leaves with about the latency of
+the registers that launch and capture there.
+
+The budget from the ``clk_core`` pin to a lane register is about 0.6 ns
+for the root and gate, 1.6 ns for the trunk and 2.4 ns inside the lane,
+4.6 ns against the limit of 5.1 ns. ``hclk`` stays in the centre, within
+3.0 ns. The figures reached are in ``runs/``.
 
 Timing
 ------

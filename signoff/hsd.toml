@@ -3,6 +3,9 @@ include = "signoff/hsd.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_half, clk_qtr and out_clk are clk_core edges passed by the divider's gates, in a fixed phase
+related_clocks = [["clk_core", "clk_half", "clk_qtr", "out_clk"]]
+
 [files]
 synth = "build/hsd/results/1_synth.v"
 odb = "build/hsd/results/6_final.odb"
@@ -22,7 +25,7 @@ lib = { slow = "build/hsd_lane/views/hsd_lane_slow.lib", typical = "build/hsd_la
 
 [[mode]]
 name = "func"
-sdc = ["constraints/hsd_func.sdc"]
+sdc = ["constraints/hsd_func.sdc", "constraints/hsd_func_mode.sdc"]
 
 [[mode]]
 name = "shift"
@@ -38,3 +41,29 @@ reason = "scan chains are stitched after placement; the RTL declares the ports a
 what = "latch"
 names = ["u_lane*_scan_lockup*"]
 reason = "lockup latches where each top chain passes from a lane's clk_core chains to its clk_half chains"
+
+# Crossings with hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "hresetn"]
+reason = "each reset enters every domain through a two-stage synchronizer (hsd_sync), on both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.ctrl_enable", "u_bridge.coef_req", "u_bridge.coef_ack", "u_bridge.cal_req", "u_bridge.cal_ack", "u_bridge.core_alive", "u_bridge.qtr_alive", "u_bridge.skew_toggle", "u_bridge.sof_toggle", "u_bridge.tag_toggle", "u_bridge.overflow_toggle"]
+reason = "ENABLE level, four-phase request and acknowledge, far-side alive flags and status toggles, each through hsd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_addr", "u_bridge.hold_data", "u_bridge.hold_write", "u_bridge.hold_select", "u_bridge.cal_rdata_qtr"]
+reason = "held while the request (or, for read data, the acknowledge) is high, and taken only once its synchronized copy is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.index", "u_ahb.peak_min", "u_ahb.frame_blocks"]
+reason = "frame settings written while the decoder is stopped, taken on the rising edge of the synchronized ENABLE"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held for a whole test, low in functional mode"

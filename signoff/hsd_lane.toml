@@ -20,7 +20,7 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/hsd_lane_func.sdc"]
+sdc = ["constraints/hsd_lane_func.sdc", "constraints/hsd_func_mode.sdc"]
 
 [[mode]]
 name = "shift"

@@ -40,8 +40,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 export HSD_SDC ?= $(SDC_FILE)
-# Hold is repaired to 0.2 ns: with 0.05 ns the routed lane still missed hold by up to 0.15 ns at the bank data pins.
-export HOLD_SLACK_MARGIN = 0.20
+# The last hold misses after routing are mended by the ECO stage on extracted parasitics. A margin of 0.2 ns here
+# filled the lane's pin gap with hold buffers until global route overflowed.
+export HOLD_SLACK_MARGIN ?= 0.05
 
 # Routing
 # Diodes at the lane edge go in before global routing. Fill comes after detailed routing and uses filler cells only,

@@ -146,15 +146,15 @@ dict for {number order} $chains {
 # gets a buffer of its own here.
 set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach port [$block getBTerms] {
-  if { ![string match "scan_*" [$port getName]] || [$port getNet] eq "NULL" } {
+  if { ![regexp {^scan_(in|out)\[} [$port getName]] || [$port getNet] eq "NULL" } {
     continue
   }
   set net [$port getNet]
   set loads [$net getITerms]
-  if { [llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]] } {
+  if { [llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
     continue
   }
-  set name "[string map {[ _ ] {}} [$port getName]]_buffer"
+  set name "[regsub -all {[][]} [$port getName] {}]_buffer"
   set buffer [odb::dbInst_create $block $port_buffer_master $name]
   set port_net [odb::dbNet_create $block ${name}_net]
   $port disconnect

@@ -40,6 +40,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_DIR)/common/layers.tcl
 
+# Clock tree
+# The top repairs hold to 0.2 ns before routing, since its bands have room for the buffers.
+export HOLD_SLACK_MARGIN = 0.20
+
 # Clock trunks and matching
 export PRE_CTS_TCL = $(FLOW_DIR)/hsd/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/hsd/clock_match.tcl

@@ -1,0 +1,93 @@
+# Insertion delay and skew of the flat hsd at one corner
+
+source [file join [file dirname [info script]] flat_load.tcl]
+
+set insertion_limits {clk_core 5.1 clk_half 5.1 clk_qtr 5.1 hclk 3.0}
+set skew_limit 0.7
+set ratio_clocks {clk_core clk_half clk_qtr}
+set failures {}
+
+# Register latencies
+# Each is midway between the early and the late arrival, which with the SDC's even 5% derates is the latency
+# without derating.
+# Every latency counts from the clk_core or hclk port, so a divided clock's includes the divider's gate.
+set latency {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    dict set latency $clock [get_full_name $pin] [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  }
+}
+
+# Insertion and spread per clock
+set figures {}
+foreach {clock limit} $insertion_limits {
+  if { ![dict exists $latency $clock] } {
+    error "$clock reaches no register"
+  }
+  set sinks [lsort -real -stride 2 -index 1 [dict get $latency $clock]]
+  lassign [lrange $sinks 0 1] earliest_pin earliest
+  lassign [lrange $sinks end-1 end] latest_pin latest
+  set spread [expr { $latest - $earliest }]
+  puts [format "clock %s %s: %d sinks, insertion %.3f ns at %s, earliest %.3f ns at %s, spread %.3f ns" \
+    $clock $corner [expr { [llength $sinks] / 2 }] $latest $latest_pin $earliest $earliest_pin $spread]
+  lappend figures [format "%s %.3f/%.3f" $clock $latest $spread]
+  if { $latest > $limit } {
+    lappend failures [format "%s insertion %.3f ns over %.1f" $clock $latest $limit]
+  }
+  if { $spread > $skew_limit } {
+    lappend failures [format "%s spread %.3f ns over %.1f" $clock $spread $skew_limit]
+  }
+}
+
+# Crossings
+# Every register that starts a path to a register of another ratio clock is found in the fan-in of that path's end, so
+# each pair of launch and capture registers is judged, not only the pair of the worst path. Ends at output ports count
+# against a reference pin, not a register, and are left to the port budgets.
+set worst {0.0 "" ""}
+set pairs 0
+foreach launch $ratio_clocks {
+  foreach capture $ratio_clocks {
+    if { $launch eq $capture } {
+      continue
+    }
+    set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path_end $ends {
+      if { [$path_end is_output_delay] } {
+        continue
+      }
+      set capture_pin [get_full_name [[$path_end target_clk_path] pin]]
+      if { ![dict exists $latency $capture $capture_pin] } {
+        error "the end of a $launch to $capture path at $capture_pin has no $capture latency"
+      }
+      set capture_latency [dict get $latency $capture $capture_pin]
+      foreach start [get_fanin -to [[$path_end path] pin] -startpoints_only -flat] {
+        set launch_pin [get_full_name $start]
+        if { ![dict exists $latency $launch $launch_pin] } {
+          continue
+        }
+        incr pairs
+        set skew [expr { $capture_latency - [dict get $latency $launch $launch_pin] }]
+        if { abs($skew) > abs([lindex $worst 0]) } {
+          set worst [list $skew "$launch $launch_pin" "$capture $capture_pin"]
+        }
+      }
+    }
+  }
+}
+if { $pairs == 0 } {
+  error "no path between two ratio clocks"
+}
+lassign $worst skew from to
+puts [format "crossings %s: %d register pairs, worst skew %+.3f ns from %s to %s" $corner $pairs $skew $from $to]
+if { abs($skew) > $skew_limit } {
+  lappend failures [format "crossing skew %+.3f ns over %.1f" $skew $skew_limit]
+}
+
+# Result
+puts [format "result %s: insertion/spread %s ns, crossing skew %+.3f ns from %s to %s" \
+  $corner [join $figures ", "] $skew $from $to]
+if { [llength $failures] } {
+  puts "over $corner: [join $failures {, }]"
+  exit 1
+}

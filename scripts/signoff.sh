@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Sign-off of both levels on the final databases: the signoff command, then the project's own checks
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/own
+mkdir -p "$out"
+lane=build/hsd_lane/results
+top=build/hsd/results
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s): $(tail -n 1 "$out/$name.log")"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s): $(tail -n 1 "$out/$name.log")"
+  fi
+}
+
+# Only SIGNOFF PASS is signed off; OPEN still counts as a miss here.
+signoff_level() {
+  local log=$out/verdict_$1.txt
+  signoff run "signoff/$1.toml" -j "${SIGNOFF_JOBS:-8}" | tee "$log"
+  grep -q "^SIGNOFF PASS" "$log"
+}
+
+# The command at each level
+step signoff_hsd_lane signoff_level hsd_lane
+step signoff_hsd signoff_level hsd
+
+# Own checks on the final layout
+step flat_timing scripts/flat_timing.sh -w "$out/flat" timing "$top/6_final.odb" "$top/6_final.spef" "$lane/6_final.odb" "$lane/6_final.spef"
+step clocks scripts/flat_timing.sh -w "$out/clocks" clocks "$top/6_final.odb" "$top/6_final.spef" "$lane/6_final.odb" "$lane/6_final.spef"
+step utilization openroad -no_init -no_splash -python -exit scripts/utilization.py "$lane/3_place.odb" "$top/6_final.odb" --final "$lane/6_final.odb"
+step scan_hsd_lane scripts/scan_check.sh -w "$out/scan_hsd_lane" "$lane/scan_chains.txt" "$lane/6_final.odb"
+step scan_hsd scripts/scan_check.sh -w "$out/scan_hsd" "$top/scan_chains.txt" "$top/6_final.odb" "$lane/6_final.odb"
+step phase_netlist scripts/phase_check.sh -w "$out/phase" "$top/6_final.v" "$lane/6_final.v"
+step xprop scripts/xprop_check.sh -w "$out/xprop"
+
+[ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
