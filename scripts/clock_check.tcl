@@ -11,10 +11,16 @@ set failures {}
 # Each is midway between the early and the late arrival, which with the SDC's even 5% derates is the latency
 # without derating.
 # Every latency counts from the clk_core or hclk port, so a divided clock's includes the divider's gate.
+# The scan lockup latches and the spare flops are left out. A lockup latch passes data only in shift, where it holds
+# the bit through the high phase to cover the skew between two trees, and a spare flop drives nothing.
 set latency {}
 dict for {clock pins} [::clock_arrival::latencies] {
   dict for {pin corners} $pins {
-    dict set latency $clock [get_full_name $pin] [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    set name [get_full_name $pin]
+    if { [string match *_scan_lockup/* $name] || [string match *spare_* $name] } {
+      continue
+    }
+    dict set latency $clock $name [sta::time_sta_ui [lindex [dict values $corners] 0]]
   }
 }
 

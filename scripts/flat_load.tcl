@@ -77,6 +77,9 @@ if { [info exists ::env(HSD_FAULT)] && $::env(HSD_FAULT) ne "" } {
 # propagated first.
 set ::clock_tree_built 1
 read_sdc $root/constraints/hsd_$mode.sdc
+if { $mode eq "func" } {
+  read_sdc $root/constraints/hsd_func_mode.sdc
+}
 set_propagated_clock [all_clocks]
 
 # Constraint check
