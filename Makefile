@@ -92,15 +92,19 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts
 	$(call orfs,hsd_lane,$(LANE_RTL)) do-cts
 
 # Global and detailed route, then filler cells
-# The ECO stage then mends what the extracted parasitics still show, on the routed database.
 $(LANE_STAMPS)/route: $(LANE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/4_cts.odb $(LANE_SETUP) $(FLOW_DIR)/common/layers.tcl $(FLOW_DIR)/common/edge_diodes.tcl \
-	  $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/hsd_lane/eco.tcl)
+	$(call stamp,$@,$(LANE_RESULTS)/4_cts.odb $(LANE_SETUP) $(FLOW_DIR)/common/layers.tcl $(FLOW_DIR)/common/edge_diodes.tcl)
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/route
-	$(call orfs,hsd_lane,$(LANE_RTL)) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(LANE_RESULTS)/5_3_fillcell.odb: $(LANE_STAMPS)/route
+	$(call orfs,hsd_lane,$(LANE_RTL)) do-5_1_grt do-5_2_route do-5_3_fillcell
+
+# ECO stage: what the extracted parasitics still show is mended on the routed database.
+$(LANE_STAMPS)/eco: $(LANE_RESULTS)/5_3_fillcell.odb FORCE
+	$(call stamp,$@,$(LANE_RESULTS)/5_3_fillcell.odb $(LANE_SETUP) $(LANE_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/hsd_lane/eco.tcl)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/eco
+	$(call orfs,hsd_lane,$(LANE_RTL)) do-5_route.sdc
 	$(call orfs,hsd_lane,$(LANE_RTL)) RUN_SCRIPT=$(FLOW_DIR)/hsd_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	cp $(LANE_RESULTS)/5_route_eco.odb $@
 
 # Final database, its report and GDS
 $(LANE_STAMPS)/final: $(LANE_RESULTS)/5_route.odb FORCE
@@ -184,13 +188,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 
 # Global and detailed route, then filler cells
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SETUP) $(FLOW_DIR)/common/layers.tcl $(FLOW_DIR)/common/edge_diodes.tcl \
-	  $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/hsd/eco.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SETUP) $(FLOW_DIR)/common/layers.tcl $(FLOW_DIR)/common/edge_diodes.tcl)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
-	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route
+	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views do-5_1_grt do-5_2_route do-5_3_fillcell
+
+$(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_SETUP) $(TOP_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/hsd/eco.tcl)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
+	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views do-5_route.sdc
 	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views RUN_SCRIPT=$(FLOW_DIR)/hsd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	cp $(TOP_RESULTS)/5_route_eco.odb $@
 
 # Final database, its report and GDS with the lanes' GDS merged
 $(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds FORCE

@@ -147,6 +147,32 @@ Own checks
        scan targets: utilization, halos, pin sides, macro orientation,
        channels, routing layers, scan flops
      - ``tests/cases/hsd_lane_bad_floorplan.mk``
+   * - ``scripts/flat_timing.sh timing``
+     - flat timing in ``sta`` of the top with its four lanes, from both
+       levels' final databases and parasitics, each mode and corner in a
+       session of its own; setup and hold slack, and the worst path across
+       each lane's edge (``make flat-timing``)
+     - ``tests/faults/lane_clock_late.tcl``, 1 ns more on lane 1's
+       ``clk_core`` net (``make flat-timing-catches``)
+   * - ``scripts/flat_timing.sh clocks``
+     - insertion delay of every register and macro clock pin from the
+       ``clk_core`` and ``hclk`` ports (5.1 ns and 3.0 ns at most), the spread
+       within each clock and the skew between launch and capture register of
+       every path between two ratio clocks (0.7 ns at most), on the same flat
+       design; lockup latches and spare flops are left out, since they pass
+       data only in shift or not at all (``make clock-check``)
+     - the same fault (``make clock-check-catches``)
+   * - ``scripts/utilization.py``
+     - the placed lane's utilization against the 53% that sizes it, the
+       final lane's figure beside it, and the channels of the top (40 um at
+       most) (``make utilization``)
+     - ``tests/faults/floorplan_squeezed.py``, a lane core cut to 80% and
+       lane 1 moved by 20 um (``make utilization-catches``)
+
+``make signoff`` runs the signoff command on both levels, then these checks
+on the final databases, the scan shift on both final netlists, the phase
+check on the final netlists and the four-state check, and then each
+deliberate fault of the final-layout checks.
 
 Mutants and coverage
 --------------------
