@@ -35,8 +35,7 @@ foreach inst [$block getInsts] {
 
 # Repair on incremental global routes
 # Fillers come out so that new buffers find room. The cells that were there stay locked while the new and resized ones
-# are legalized, and every net that reaches a new, moved or resized cell loses its wires, so that the router takes it
-# afresh.
+# are legalized.
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -57,26 +56,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $changed_nets] {
+# Every net loses its wires and is routed again from the global routes. The router cannot read back its own off-grid
+# access to the macros' pins and the ports (DRT-1010), and keeping the other wires left it with shorts on all sides.
+set changed_nets 0
+foreach net [$block getNets] {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
+    incr changed_nets
   }
 }
-utl::info FLW 932 "ECO: [dict size $changed_nets] nets to route again"
+utl::info FLW 932 "ECO: $changed_nets nets to route again"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
