@@ -21,6 +21,11 @@ set setup_slack [sta::worst_slack_cmd max]
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 utl::info FLW 930 [format "before ECO: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
   [expr { $setup_slack * 1e9 }] [expr { $hold_slack * 1e9 }] $electrical]
+if { [info exists ::env(HSD_ECO_REPAIR)] && !$::env(HSD_ECO_REPAIR) } {
+  utl::warn FLW 933 "ECO repair is off for this block: the routed database goes on unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
 if { $hold_slack >= $hold_margin * 1e-9 && $setup_slack >= $setup_margin * 1e-9 && $electrical == 0 } {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -33,13 +38,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair on incremental global routes
-# Fillers come out so that new buffers find room. The cells that were there stay locked while the new and resized ones
-# are legalized.
+# Repair, then a new route of the whole block
+# Fillers come out so that new buffers find room. The resizer works on placement estimates, since it has no estimate
+# for the extracted nets and falls back to wire-load models (EST-0027), which called for 4,132 hold buffers in the lane.
+# The margins make up for the estimate: capacitance is kept 30% inside the limits, since a bank output routed to 73 fF
+# against 64 fF. The cells that were there stay locked while the new and resized ones are legalized.
 remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+estimate_parasitics -placement
+repair_design -cap_margin 30 -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -56,24 +62,31 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every net loses its wires and is routed again from the global routes. The router cannot read back its own off-grid
-# access to the macros' pins and the ports (DRT-1010), and keeping the other wires left it with shorts on all sides.
-set changed_nets 0
+# Every net loses its wires and the block is routed again. The router cannot read back its own off-grid access to the
+# macros' pins and the ports (DRT-1010), keeping the other wires left it with shorts on all sides, and an incremental
+# global route of the rest stopped on congestion (GRT-0232).
+set stripped 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
-    incr changed_nets
+    incr stripped
   }
 }
-utl::info FLW 932 "ECO: $changed_nets nets to route again"
-global_route -end_incremental
+utl::info FLW 932 "ECO: $stripped nets to route again"
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30
+repair_antennas -iterations 5
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty dbProcessNode] } {
   lappend route_args -db_process_node $::env(dbProcessNode)
 }
 detailed_route {*}$route_args
+if { [check_antennas] } {
+  repair_antennas
+  detailed_route {*}$route_args
+}
 if { ![design_is_routed] } {
   error "ECO left unrouted nets"
 }

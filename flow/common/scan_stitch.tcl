@@ -154,17 +154,20 @@ foreach port [$block getBTerms] {
   if { [llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
     continue
   }
+  # The port keeps its net, whose name the netlist gives the port, and the logic moves to a new net behind the buffer.
   set name "[regsub -all {[][]} [$port getName] {}]_buffer"
   set buffer [odb::dbInst_create $block $port_buffer_master $name]
-  set port_net [odb::dbNet_create $block ${name}_net]
-  $port disconnect
-  $port connect $port_net
+  set inner_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if { [$port getIoType] eq "INPUT" } {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
+    [$buffer findITerm X] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm X] connect $net
   }
   set pin_box [$port getBBox]
   $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]

@@ -12,50 +12,27 @@ copies of `hsd_lane` (four 512 x 64 SRAMs each) around the top `hsd` (two
 1024 x 32 SRAMs), with `clk_half` and `clk_qtr` from an on-block divider
 and an asynchronous AHB-Lite register port.
 
-![hsd placed](doc/images/hsd_placed.png)
+![hsd routed](doc/images/hsd_routed.png)
 
-The top at placement: the four lanes (grey, west to east), the two
-calibration macros in the centre, the divider, sequencer and bridge at the
-south centre and the merge, FIFO and AHB slave at the north. The lane is
-[doc/images/hsd_lane_placed.png](doc/images/hsd_lane_placed.png): banks at
-its north and south edges facing the logic band, the stack capture
-registers (orange) along their pin rows. Both pictures are drawn by
-`scripts/layout_picture.py` from the placed databases of commit `2ddf07a`.
+@PICTURE_TEXT@
 
-**Status: not signed off.** Both levels are placed on the designed
-floorplan with setup met at the slow corner with ideal clocks, and the
-lane routes without a router violation in a trial. The top's clock trunk,
-routing of the top, GDS and a whole `signoff` run are the next work (see
-Open items).
+**Status: not signed off.** @STATUS@
+
+## RTL freeze
+
+The RTL is frozen at commit `7597bde`, after the last changes that the
+layout runs and the second review of the plan called for (DR10 to DR12 in
+[doc/design_review.rst](doc/design_review.rst)). A later change to `rtl/`
+needs a reason from a report, a review or a failing test, given in its
+commit and in `runs/`. Coverage and mutants run in CI on every landing.
 
 ## Targets and results
 
-The RTL has not changed since commit `2ddf07a`. Layout figures are from
-the flow at that commit (the routed trial with the post-tree step of
-`482e46e`), and function figures from the bench and cases of `ee6599d`;
-[runs/](runs/runs.rst) records each run. Timing at placement uses ideal
-clocks and placement parasitics, and the routed trial uses routing
-estimates, so both are estimates.
+@FIGURES_INTRO@
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 28,901,376 points/s | 29,002,320 points/s | bench `workload` |
-| lane setup slack, slow corner, 8.62 ns | not negative | +0.90 ns (stack capture), +1.57 ns core to half | lane placement |
-| top setup slack, slow corner | not negative | +2.24 ns (clk_core to clk_half) | top placement |
-| lane routed (trial) | no DRC marker, setup and hold met | 0 router violations, +0.55 ns setup, +0.03 ns hold (slow corner, routing estimate, no extraction) | lane-4, `runs/lane_global_route.rst` |
-| lane utilization | 53% | 52.8% | lane placement |
-| channels between lanes | at most 40 um | 30 um | top placement |
-| die | about 5:1, derived | 7,577.76 x 1,357.02 um (5.6:1) | top placement |
-| lane cells (estimate 18,000) | INTERPOLATORS 2 to 4, nearest 18,000 | 20,607 at n = 2 (n = 3 and 4 are larger) | lane synthesis |
-| top cells (estimate 12,000) | limit 24,000 | 9,226 | top synthesis |
-| divider phase | fixed phase from reset | passes on RTL | `scripts/phase_check.sh` |
-| scan shift | every chain, no reset during shift | passes on both placed netlists | `scripts/scan_check.sh` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 99.7% and 97.8% | `signoff --only coverage` |
-| insertion delay, skew | 5.1 ns, 3.0 ns for hclk; 0.7 ns | not measured yet | open |
-| static IR drop | 2.0% lane, 1.0% top | not measured yet | open |
-
-Cell counts are from synthesis without the ABC buffers.
+@TABLE@
 
 ## Layout of the repository
 
@@ -66,10 +43,11 @@ Cell counts are from synthesis without the ABC buffers.
 | `tb/` | top-level testbench, the divider phase bench, the four-state check and the scan shift bench |
 | `tests/cases/` | generated bench inputs and expected results; `tests/faults/` deliberate faults that the own checks must catch |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Tcl flow library: `common/` and per block setup, floorplan, pins, macros, power grid |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | Tcl flow library: `common/`, and per block setup, floorplan, pins, macros, power grid, clock and ECO files |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `scripts/` | the project's own checks, CI and sign-off drivers |
 | `doc/` | [specification](doc/plan.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst) |
-| `runs/` | run table and records |
+| `runs/` | [run table](runs/runs.rst), records and `signoff.csv` |
 
 ## Use
 
@@ -82,25 +60,15 @@ is installed by the project.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks (design, bench, coverage, mutants) at both levels, the lane through global placement with its checks, `signoff --early` at both levels, the phase and four-state checks, each with its deliberate fault |
-| `make lane`, `make top` | each level through placement, its report and the lane's views |
-| `make lane-route` | the lane through its clock tree, global and detailed route |
+| `make lane`, `make top` | each level to GDS; the lane also writes its abstract and timing views, one corner a session |
+| `make lane-route`, `make top-route` | a level through clock tree, global and detailed route and the ECO stage |
+| `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, clock insertion and skew, utilization and channels, scan shift on both final netlists, the phase check on the final netlists and the four-state check, and the deliberate faults of the final-layout checks (hours, outside CI) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and resolved SDC of both modes, for the block and the lane, in `build/handoff/` |
 | `make check-floorplan` | both placed levels against the floorplan and scan targets |
-| `scripts/phase_check.sh [NETLIST]` | divider phase on the RTL or a netlist |
-| `scripts/scan_check.sh CHAINS ODB [LANE_ODB]` | scan shift through every chain |
 
 `build/` holds every result and is not committed. Each flow stage reruns
 only when the content of its inputs changes.
 
 ## Open items
 
-- Clock trees, routing, antennas, fill and GDS at both levels; the lane
-  views used by the top come from the lane after a clock tree with
-  placement parasitics.
-- A whole `signoff` run of either level, gate-level simulation,
-  equivalence, crossings, power and IR drop.
-- Insertion delay and skew scripts, flat timing across the levels.
-- Two mutants survive (a tag latch condition and a synchronizer reset);
-  neither changes a port, as `runs/function.rst` explains.
-- The scan shift has run on placed netlists only, and shift-mode timing of
-  the top's lockup latches is not checked yet.
-- `signoff/pending` lists every check that waits for the layout.
+@OPEN@
