@@ -96,4 +96,56 @@ corners.
 Run 3
 -----
 
-@RUN3@
+Flow of commit ``8420296``: the scan port fix, a new placement and route,
+and the ECO stage with its repair off, since a repair on placement
+estimates with a 0.25 ns hold margin added 4,324 hold buffers and the
+whole-lane global route then overflowed (GRT-0116). The run was read as
+far as its power check, with DRC still running
+(``runs/reports/hsd_lane_signoff_run3.txt``). Structure, placement,
+antenna, equivalence, crossings, grid, coverage, parasitics, corners,
+macros, constrained, exceptions, clocks, SDC, bench, RTL against netlist,
+LVS and power passed. Open:
+
+.. code-block:: text
+
+   FAIL  electrical   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst g_bank[1].u_bank.u_macro/A_DOUT[61] 73.11 fF (at most 64)
+   OPEN  slack        fail hold/func/slow_1p08V_125C: -0.11822 ns, u_pack.word[63]$_DFFE_PP_/Q to g_bank[1].u_bank.u_macro/A_DIN[63]; 3 of 7582 endpoints miss
+                      fail hold/func/fast_1p32V_m40C: -0.087751 ns, ...; 10 of 7582 endpoints miss
+   OPEN  routing      fail rules/Min_Area/Metal2: 8521 ...
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+Setup is +1.066 ns at the slow corner and +2.728 ns at the fast one in the
+functional mode. The minimum-area markers are the ECO stage's own fault:
+it wrote the routed database after extracting parasitics, which drops
+the router's patches. The stage now copies the routed file when it does
+not repair, and writes its database before the last extraction when it
+does; the lane was not rerun with that fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 1
+     - run 3
+   * - setup, functional, slow (ns)
+     - +0.712
+     - +1.066
+   * - hold, functional, slow (ns)
+     - -0.145
+     - -0.118
+   * - hold misses, slow / fast
+     - 11 / 17
+     - 3 / 10
+   * - worst bank output capacitance (fF, limit 64)
+     - 66.7
+     - 73.1
+   * - crossings
+     - 5,346 unlisted
+     - pass
+   * - port buffers
+     - 6 scan ports bare
+     - pass
+   * - final utilization
+     - 55.2%
+     - 55.2%
+

@@ -74,6 +74,61 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - n/a
      - 203,449
      - :doc:`lane_placement`
+   * - top-2
+     - hsd
+     - ``2ddf07a`` (flow of ``00d1f8a``)
+     - global route (trial)
+     - +0.97
+     - 0
+     - +0.28
+     - 7,989
+     - n/a
+     - n/a
+     - :doc:`top_clock_route`
+   * - top-3
+     - hsd
+     - ``2ddf07a`` (end channels)
+     - global route (trial)
+     - -0.48
+     - -113.9
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - :doc:`top_clock_route`
+   * - lane-5
+     - hsd_lane
+     - ``2ddf07a`` (flow of ``00d1f8a``)
+     - GDS, whole sign-off
+     - +0.71
+     - 0
+     - -0.15
+     - 0
+     - 0
+     - 498,127
+     - :doc:`lane_signoff`
+   * - lane-6
+     - hsd_lane
+     - ``7597bde`` (flow of ``8420296``)
+     - GDS, whole sign-off
+     - +1.07
+     - 0
+     - -0.12
+     - 0
+     - not finished
+     - 498,501
+     - :doc:`lane_signoff`
+   * - top-4
+     - hsd
+     - ``7597bde`` (flow of ``8420296``)
+     - GDS, sign-off (partial)
+     - +1.13
+     - 0
+     - +0.33 (shift -0.04)
+     - 0
+     - not finished
+     - n/a
+     - :doc:`top_clock_route`
 
 Function runs (bench, mutants) are in :doc:`function`. ``notes_flow.md``
 keeps the raw notes of the first flow runs: commands, stage times and

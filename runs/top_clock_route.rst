@@ -67,5 +67,51 @@ the forwarded clock left about 4.5 ns before the registers behind
 ``out_clk``, missed hold by 3.6 ns. ``out_clk`` is now taken from the tree
 one level above the ``out_valid`` register.
 
-Trial 3 runs the RTL of commit ``7597bde`` with both fixes, on the lane
-views of the first routed lane; its figures are in the run table.
+Trial 3 ran the RTL of commit ``7597bde`` with both fixes through global
+route: the matched registers came to 3.7 ns, global route had no overflow,
+and setup was +0.11 ns after repair on routing estimates.
+
+First top to GDS
+----------------
+
+The top of commit ``8420296`` was routed on the views of the lane build
+before the final one (same floorplan and pins) and merged with the final
+lane GDS. The trunks and local roots were matched at the slow corner:
+
+.. code-block:: text
+
+   [INFO FLW-0921] clk_core: 20 delay buffers, top registers at 3.715 ns, lane registers at 3.758 ns (slow)
+   [INFO FLW-0921] clk_half: 17 delay buffers, top registers at 3.755 ns, lane registers at 3.763 ns (slow)
+   [INFO FLW-0921] clk_qtr: 14 delay buffers, top registers at 3.744 ns, lane registers at 3.747 ns (slow)
+
+Detailed route and the ECO stage's new route of the whole top ended with no
+violation. The flow's final report then stopped on the power grid:
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance FILLER_333_3514/VSS at location (1692.480um, 1266.300um).
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The rows between the lane halos in each channel are 10 um wide, and the
+TopMetal1 straps at a 25.2 um pitch can fall on their edge, where no via
+fits (PDN-0110 at 1692.4 um), so those rows have no VSS. The final stage
+was rerun with the flow's IR analysis off on the command line, and
+``signoff`` judged the grid (``hsd:grid`` in ``signoff/pending``). The
+whole sign-off run's results up to its equivalence check are in
+``runs/reports/hsd_signoff_run1.txt``: setup +1.126 ns slow and +4.977 ns
+fast and hold +0.942 and +0.326 ns in the functional mode, with the misses
+listed in ``signoff/pending``.
+
+The own clock check (``make clock-check``) on the final databases:
+
+.. code-block:: text
+
+   CLOCKS FAIL: slow: insertion/spread clk_core 3.663/0.445, clk_half 4.291/0.315, clk_qtr 4.226/1.432, hclk 1.153/0.142 ns,
+     crossing skew +0.969 ns from clk_core u_lane3/u_edge.ring[0][62]$_DFFE_PP_/CLK to clk_half u_lane3/u_window.upper_left[62]$_DFFE_PP_/CLK
+
+The insertion delays are within 5.1 ns and 3.0 ns. The ``clk_qtr`` spread
+comes from the calibration macros, which the tree builder puts on a
+shallower macro tree (2.79 ns against 4.23 ns), and the crossing skew
+from the ``clk_half`` trunk arriving later at the lane pins than the
+``clk_core`` trunk. Both need the trunks and the macro tree matched in the
+clock step; they are the next work.

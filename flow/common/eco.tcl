@@ -21,13 +21,15 @@ set setup_slack [sta::worst_slack_cmd max]
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 utl::info FLW 930 [format "before ECO: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
   [expr { $setup_slack * 1e9 }] [expr { $hold_slack * 1e9 }] $electrical]
+# The routed database goes on as a copy of the file: extract_parasitics drops the router's patches, so a database
+# written after it breaks the minimum-area rules.
 if { [info exists ::env(HSD_ECO_REPAIR)] && !$::env(HSD_ECO_REPAIR) } {
   utl::warn FLW 933 "ECO repair is off for this block: the routed database goes on unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 if { $hold_slack >= $hold_margin * 1e-9 && $setup_slack >= $setup_margin * 1e-9 && $electrical == 0 } {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
@@ -95,8 +97,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 utl::info FLW 931 [format "after ECO: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
   [expr { [sta::worst_slack_cmd max] * 1e9 }] [expr { [sta::worst_slack_cmd min] * 1e9 }] \
   [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]]
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
