@@ -504,3 +504,10 @@ Every flop is a mux-D scan flop. Chains are stitched by location within one
 clock tree, with a lockup latch where a chain changes tree, and no chain
 ends on a synchronizer's first stage. The scan ports are declared in the
 RTL of both levels.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``7597bde``, after the changes for DR10 to DR12.
+A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, stated in its commit and recorded in ``runs/``.
