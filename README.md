@@ -25,9 +25,10 @@ registers (orange) along their pin rows. Both pictures are drawn by
 below.
 
 **Status: not signed off.** Both levels are routed to GDS and have been through `signoff
-run`. The lane's whole run is OPEN: every check passes but hold and
-capacitance at one bank's pins and the minimum-area markers of a flow
-fault since fixed. The top's run was still in its later checks (DRC, LVS,
+run`. In the lane's whole run every check that had finished passes but
+hold and capacitance at one bank's pins and the minimum-area markers of a
+flow fault since fixed; its DRC was still running (the first build's DRC
+was clean). The top's run was still in its later checks (DRC, LVS,
 IR drop, gate-level simulation) when these figures were taken, with setup
 and hold met in the functional mode and a list of misses in
 `signoff/pending`. The own clock check finds the insertion delays within
