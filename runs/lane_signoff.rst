@@ -119,7 +119,10 @@ functional mode. The minimum-area markers are the ECO stage's own fault:
 it wrote the routed database after extracting parasitics, which drops
 the router's patches. The stage now copies the routed file when it does
 not repair, and writes its database before the last extraction when it
-does; the lane was not rerun with that fix.
+does. A later make target rebuilt the lane's final database, GDS and views
+with that fix (a copy of the routed file, no new route) after run 3 had
+read its inputs, so the files now in ``build/`` are not the ones that
+run 3 judged, and no sign-off run has read them yet.
 
 .. list-table::
    :header-rows: 1

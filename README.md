@@ -136,7 +136,10 @@ only when the content of its inputs changes.
   bank, not on an explicit branch of each bank (DR3); the capture paths
   meet setup in sign-off.
 - The top was routed on the views of the lane build before the final one;
-  `make signoff` from a clean checkout builds it on the final views.
+  `make signoff` from a clean checkout builds it on the final views. After
+  the runs above, the lane's final database, GDS and views were written
+  again with the ECO fix (the routed file copied, no new route); no
+  sign-off run has read those yet.
 - The top's final stage ran with the flow's own IR analysis switched off on
   the command line (`PWR_NETS_VOLTAGES=` and `GND_NETS_VOLTAGES=`), since
   that analysis stops on the cut-off VSS rows (PSM-0069). The committed
