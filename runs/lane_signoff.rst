@@ -99,9 +99,9 @@ Run 3
 Flow of commit ``8420296``: the scan port fix, a new placement and route,
 and the ECO stage with its repair off, since a repair on placement
 estimates with a 0.25 ns hold margin added 4,324 hold buffers and the
-whole-lane global route then overflowed (GRT-0116). The run was read as
-far as its power check, with DRC still running
-(``runs/reports/hsd_lane_signoff_run3.txt``). Structure, placement,
+whole-lane global route then overflowed (GRT-0116). The run's printed results are in
+``runs/reports/hsd_lane_signoff_run3.txt``, and its figures in
+``runs/signoff.csv`` (written with ``--record``). Structure, placement,
 antenna, equivalence, crossings, grid, coverage, parasitics, corners,
 macros, constrained, exceptions, clocks, SDC, bench, RTL against netlist,
 LVS and power passed. Open:
@@ -113,6 +113,8 @@ LVS and power passed. Open:
                       fail hold/func/fast_1p32V_m40C: -0.087751 ns, ...; 10 of 7582 endpoints miss
    OPEN  routing      fail rules/Min_Area/Metal2: 8521 ...
            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   OPEN  drc          fail rule/M2.b: 2 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (55.78, 374.83), (338.51, 425.26)
+                      fail rule/M2.d: 22028 of 'Min. Metal2 area (um2) = 0.144' ...
 
 Setup is +1.066 ns at the slow corner and +2.728 ns at the fast one in the
 functional mode. The minimum-area markers are the ECO stage's own fault:

@@ -115,7 +115,7 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - 0
      - -0.12
      - 0
-     - not finished
+     - 25,252 (open)
      - 498,501
      - :doc:`lane_signoff`
    * - top-4

@@ -27,8 +27,8 @@ below.
 **Status: not signed off.** Both levels are routed to GDS and have been through `signoff
 run`. In the lane's whole run every check that had finished passes but
 hold and capacitance at one bank's pins and the minimum-area markers of a
-flow fault since fixed; its DRC was still running (the first build's DRC
-was clean). The top's run was still in its later checks (DRC, LVS,
+flow fault since fixed, which DRC also reports as minimum-area markers,
+with two Metal2 spacing markers besides (the first build's DRC was clean). The top's run was still in its later checks (DRC, LVS,
 IR drop, gate-level simulation) when these figures were taken, with setup
 and hold met in the functional mode and a list of misses in
 `signoff/pending`. The own clock check finds the insertion delays within
@@ -61,7 +61,7 @@ records each run.
 | lane hold, functional | not negative | -0.118 ns slow, -0.088 ns fast, at 3 and 10 bank data pins (open) | lane sign-off run 3 |
 | top setup, functional, slow / fast | not negative | +1.126 / +4.977 ns | top sign-off run 1 |
 | top hold, functional, slow / fast | not negative | +0.942 / +0.326 ns; shift -0.041 ns at `scan_out[4]` (open) | top sign-off run 1 |
-| routing | no DRC marker | lane: 0 router violations, DRC clean in run 1; top: 0 router violations, DRC not finished | runs 1 to 3 |
+| routing | no DRC marker | lane: DRC clean in run 1; run 3 has the minimum-area markers of the ECO fault and 2 Metal2 spacing markers (open); top: DRC not finished | runs 1 to 3 |
 | static IR drop | 2.0% lane, 1.0% top | lane 0.083% (run 1); top not finished | sign-off |
 | insertion delay | at most 5.1 ns, hclk 3.0 ns | 4.29 ns (clk_half, slow), hclk 1.15 ns | `make clock-check` |
 | skew within a domain | at most 0.7 ns | clk_core 0.45, clk_half 0.32, clk_qtr 1.43 ns (open) | `make clock-check` |
