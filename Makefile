@@ -100,7 +100,7 @@ $(LANE_RESULTS)/5_3_fillcell.odb: $(LANE_STAMPS)/route
 
 # ECO stage: what the extracted parasitics still show is mended on the routed database.
 $(LANE_STAMPS)/eco: $(LANE_RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/5_3_fillcell.odb $(LANE_SETUP) $(LANE_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/hsd_lane/eco.tcl)
+	$(call stamp,$@,$(LANE_RESULTS)/5_3_fillcell.odb $(LANE_SETUP) $(LANE_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_lib.tcl $(FLOW_DIR)/hsd_lane/eco.tcl)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/eco
 	$(call orfs,hsd_lane,$(LANE_RTL)) do-5_route.sdc
@@ -194,11 +194,15 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route
 	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views do-5_1_grt do-5_2_route do-5_3_fillcell
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_SETUP) $(TOP_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/hsd/eco.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_SETUP) $(TOP_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_lib.tcl $(FLOW_DIR)/common/eco_measure.tcl $(FLOW_DIR)/hsd/eco.tcl $(PROJECT_DIR)/constraints/hsd_shift.sdc)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
 	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views do-5_route.sdc
-	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views RUN_SCRIPT=$(FLOW_DIR)/hsd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views HSD_SDC=$(PROJECT_DIR)/constraints/hsd_shift.sdc \
+	  HSD_ECO_HOLD_MARGIN=0.10 HSD_ECO_PORTS=$(TOP_RESULTS)/5_4_shift_ports.txt \
+	  RUN_SCRIPT=$(FLOW_DIR)/common/eco_measure.tcl RUN_LOG_NAME_STEM=5_4_measure_shift run
+	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views HSD_ECO_PORTS=$(TOP_RESULTS)/5_4_shift_ports.txt \
+	  RUN_SCRIPT=$(FLOW_DIR)/hsd/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 # Final database, its report and GDS with the lanes' GDS merged
 $(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds FORCE

@@ -342,10 +342,13 @@ Access outcomes
 Resets
 ------
 
-``rst_n`` and ``hresetn`` may fall and rise at any time. Every domain takes
-them through a synchronizer and enters and leaves reset at its own clock
-edges, except the AHB slave and its registers, which ``hresetn`` clears at
-once. Each reset must be held low for at least 80 ns, and ``clk_core`` and
+``rst_n`` and ``hresetn`` may fall at any time, and ``rst_n`` may also rise
+at any time. Every domain takes them through a synchronizer and enters and
+leaves reset at its own clock edges, except the AHB slave, its registers and
+the ``hclk`` end of the bridge, which ``hresetn`` clears at once. As AMBA has
+it for the bus reset, ``hresetn`` rises just after an ``hclk`` edge, released
+by the system's reset controller; those registers then leave reset at the
+next ``hclk`` edge. Each reset must be held low for at least 80 ns, and ``clk_core`` and
 ``hclk`` must run meanwhile.
 
 .. list-table::

@@ -17,7 +17,7 @@ set latency {}
 dict for {clock pins} [::clock_arrival::latencies] {
   dict for {pin corners} $pins {
     set name [get_full_name $pin]
-    if { [string match *_scan_lockup/* $name] || [string match *spare_* $name] } {
+    if { [string match *scan_lockup/* $name] || [string match *spare_* $name] } {
       continue
     }
     dict set latency $clock $name [sta::time_sta_ui [lindex [dict values $corners] 0]]

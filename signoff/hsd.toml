@@ -38,11 +38,18 @@ stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
 
 [[allow]]
-what = "latch"
-names = ["u_lane*_scan_lockup*"]
-reason = "lockup latches where each top chain passes from a lane's clk_core chains to its clk_half chains"
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hprot"]
+reason = "AHB-Lite inputs that the slave does not decode: only word transfers at word addresses are served, htrans[1] marks a transfer, and bursts and protection are not decoded (doc/interface.rst, AHB-Lite slave)"
 
 # Crossings with hclk
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.*", "u_bridge.*"]
+modes = ["func"]
+reason = "hresetn is the AHB-Lite bus reset: it clears the AHB slave, its registers and the hclk end of the bridge at once, and the system releases it at an hclk edge, as AMBA has it (doc/interface.rst, Resets)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "hresetn"]

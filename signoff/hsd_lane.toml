@@ -77,6 +77,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports and ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch at the end of scan chain 1, which the top joins to chain 2 on the clk_half tree (flow/common/scan_stitch.tcl)"
+
 [[crossing]]
 scheme = "static"
 from = ["edge_west", "test_mode"]

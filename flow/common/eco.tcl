@@ -1,7 +1,15 @@
 # ECO on the routed database: the last electrical, hold and setup misses, with extracted parasitics
 # The stage reads the routed and filled 5_3_fillcell.odb and writes 5_route.odb. With nothing to mend, it writes the
-# routed database unchanged. Repair runs against a margin on top of the extracted delays, because sign-off scales the
-# nominal extraction by 1.12 at the slow corner and by 0.88 at the fast one.
+# routed database unchanged. The misses are measured as sign-off measures them: the nominal extraction scaled by 1.12
+# at the slow corner and by 0.88 at the fast one, written as SPEF and read back for each corner, since STA does not
+# use what extract_parasitics leaves in the database.
+#
+# HSD_ECO_REPAIR selects the repair:
+#   0         none: the routed database goes on as a copy of the file
+#   targeted  delay cells in front of each macro input and each listed output port whose hold slack is under
+#             HSD_ECO_HOLD_MARGIN, and a buffer beside each macro output whose net is loaded over 80% of its limit
+#   full      repair_design and repair_timing over the whole block, on placement estimates (the default)
+# Every repair but none is followed by a new route of the whole block.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -11,50 +19,220 @@ set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 
-# Misses
+source $::env(FLOW_DIR)/common/eco_lib.tcl
+
+eco_parasitics 5_4_eco_before
+lassign [eco_summary "before ECO"] setup_slack hold_slack electrical
+
 set hold_margin $::env(HSD_ECO_HOLD_MARGIN)
 set setup_margin $::env(HSD_ECO_SETUP_MARGIN)
-set hold_slack [sta::worst_slack_cmd min]
-set setup_slack [sta::worst_slack_cmd max]
-set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
-utl::info FLW 930 [format "before ECO: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
-  [expr { $setup_slack * 1e9 }] [expr { $hold_slack * 1e9 }] $electrical]
+set repair [expr { [info exists ::env(HSD_ECO_REPAIR)] ? $::env(HSD_ECO_REPAIR) : "full" }]
+
 # The routed database goes on as a copy of the file: extract_parasitics drops the router's patches, so a database
 # written after it breaks the minimum-area rules.
-if { [info exists ::env(HSD_ECO_REPAIR)] && !$::env(HSD_ECO_REPAIR) } {
+if { $repair == "0" } {
   utl::warn FLW 933 "ECO repair is off for this block: the routed database goes on unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   exit
 }
-if { $hold_slack >= $hold_margin * 1e-9 && $setup_slack >= $setup_margin * 1e-9 && $electrical == 0 } {
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
-  exit
-}
 
-# Cells before the repair
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+set dbu [$block getDbUnitsPerMicron]
+
+# Every net loses its wires
+proc strip_wires {} {
+  set stripped 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  utl::info FLW 932 "ECO: $stripped nets lose their wires"
 }
 
-# Repair, then a new route of the whole block
-# Fillers come out so that new buffers find room. The resizer works on placement estimates, since it has no estimate
-# for the extracted nets and falls back to wire-load models (EST-0027), which called for 4,132 hold buffers in the lane.
-# The margins make up for the estimate: capacitance is kept 30% inside the limits, since a bank output routed to 73 fF
-# against 64 fF. The cells that were there stay locked while the new and resized ones are legalized.
-remove_fillers
-estimate_parasitics -placement
-repair_design -cap_margin 30 -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Pins to mend in the targeted repair
+proc iterm_centre { iterm } {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
 
+proc bterm_centre { bterm } {
+  set box [$bterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+proc macro_pins { direction } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] != "SIGNAL" } {
+        continue
+      }
+      if { [[$iterm getMTerm] getIoType] == $direction } {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc pin_hold_slack { name } {
+  return [get_property [get_pins $name] slack_min]
+}
+
+proc pin_setup_slack { name } {
+  return [get_property [get_pins $name] slack_max]
+}
+
+proc port_hold_slack { name } {
+  return [get_property [get_ports $name] slack_min]
+}
+
+# A port list measured in another mode (see eco_measure.tcl), one name and slack a line
+proc listed_ports {} {
+  set ports {}
+  if { ![env_var_exists_and_non_empty HSD_ECO_PORTS] } {
+    return $ports
+  }
+  set file [open $::env(HSD_ECO_PORTS)]
+  foreach line [split [read $file] "\n"] {
+    if { [string trim $line] == "" || [string index $line 0] == "#" } {
+      continue
+    }
+    if { [llength $line] != 2 || ![string is double [lindex $line 1]] } {
+      close $file
+      utl::error FLW 937 "unparsed line in $::env(HSD_ECO_PORTS): $line"
+    }
+    lappend ports $line
+  }
+  close $file
+  return $ports
+}
+
+# Delay cells in front of listed output ports, as measured in their own mode: as many as the measured deficit needs,
+# at 0.1 ns a cell at the fast corner.
+proc mend_ports { port_targets hold_margin } {
+  set block [ord::get_db_block]
+  set index 0
+  foreach entry $port_targets {
+    lassign $entry port slack
+    set bterm [$block findBTerm $port]
+    if { $bterm == "NULL" } {
+      utl::error FLW 938 "listed port $port not found"
+    }
+    lassign [bterm_centre $bterm] x y
+    set cells [expr { max(1, int(ceil(($hold_margin - $slack) / 0.1))) }]
+    for { set count 0 } { $count < $cells } { incr count } {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list [get_ports $port]] -location [list $x $y] \
+        -buffer_name eco_port_${index}_$count -net_name eco_port_${index}_${count}_net
+    }
+    utl::info FLW 939 [format "ECO: %d delay cells in front of %s (hold %.3f ns in its mode)" $cells $port $slack]
+    incr index
+  }
+}
+
+set port_targets [listed_ports]
+if { $repair == "targeted" } {
+  set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set max_cells [llength $delay_cells]
+  set hold_pins {}
+  foreach iterm [macro_pins INPUT] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if { [pin_hold_slack $name] < $hold_margin * 1e-9 } {
+      lappend hold_pins [list $iterm $name]
+    }
+  }
+  if { $hold_slack >= $hold_margin * 1e-9 && $electrical == 0 && [llength $hold_pins] == 0 \
+    && [llength $port_targets] == 0 } {
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+    exit
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+
+  # Delay cells in series in front of a macro input, one at a time while its hold slack is under the margin; none
+  # where setup would be left with less than 1 ns.
+  set added 0
+  set index 0
+  foreach entry $hold_pins {
+    lassign $entry iterm name
+    lassign [iterm_centre $iterm] x y
+    set count 0
+    while { [pin_hold_slack $name] < $hold_margin * 1e-9 && $count < $max_cells \
+      && [pin_setup_slack $name] > 1.0e-9 } {
+      set cell [lindex $delay_cells $count]
+      insert_buffer -buffer_cell $cell -load_pins [list [get_pins $name]] -location [list $x $y] \
+        -buffer_name eco_hold_${index}_$count -net_name eco_hold_${index}_${count}_net
+      incr count
+      incr added
+    }
+    if { [pin_hold_slack $name] < $hold_margin * 1e-9 } {
+      utl::warn FLW 934 [format "%s: hold slack %.3f ns after %d delay cells" $name \
+        [expr { [pin_hold_slack $name] * 1e9 }] $count]
+    }
+    incr index
+  }
+  utl::info FLW 935 "ECO: $added delay cells in front of [llength $hold_pins] macro inputs"
+  mend_ports $port_targets $hold_margin
+
+  # A buffer beside each macro output loaded over 80% of its limit, which takes the long wire
+  set scene [sta::find_scene slow]
+  foreach iterm [macro_pins OUTPUT] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set net [get_nets -of_objects [get_pins $name]]
+    set load [$net capacitance $scene max]
+    # 64 fF is the banks' output limit in their Liberty
+    if { $load > 0.8 * 0.064e-12 } {
+      lassign [iterm_centre $iterm] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] -buffer_name eco_load_$index \
+        -net_name eco_load_${index}_net
+      utl::info FLW 936 [format "ECO: buffer beside %s (%.1f fF)" $name [expr { $load * 1e15 }]]
+      incr index
+    }
+  }
+} else {
+  if { $hold_slack >= $hold_margin * 1e-9 && $setup_slack >= $setup_margin * 1e-9 && $electrical == 0 \
+    && [llength $port_targets] == 0 } {
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+    exit
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Repair on global-route estimates
+  # Fillers come out so that new buffers find room. The resizer has no estimate for the extracted nets and falls back
+  # to wire-load models (EST-0027), so the block is routed globally again and repaired on those estimates, which see
+  # the detours around the lanes that placement estimates miss (a top net routed to 344 fF against 300 fF). The
+  # margins keep capacitance 30% inside the limits.
+  remove_fillers
+  strip_wires
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  repair_design -cap_margin 30 -slew_margin $::env(SLEW_MARGIN)
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  mend_ports $port_targets $hold_margin
+}
+
+# The cells that were there stay locked while the new and resized ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
   if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" \
-    && [lindex [dict get $before [$inst getName]] 1] == [[$inst getMaster] getName] } {
+    && [dict get $before [$inst getName]] == [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -67,15 +245,7 @@ foreach inst $locked {
 # Every net loses its wires and the block is routed again. The router cannot read back its own off-grid access to the
 # macros' pins and the ports (DRT-1010), keeping the other wires left it with shorts on all sides, and an incremental
 # global route of the rest stopped on congestion (GRT-0232).
-set stripped 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr stripped
-  }
-}
-utl::info FLW 932 "ECO: $stripped nets to route again"
+strip_wires
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30
 repair_antennas -iterations 5
@@ -98,7 +268,5 @@ global_connect
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-utl::info FLW 931 [format "after ECO: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
-  [expr { [sta::worst_slack_cmd max] * 1e9 }] [expr { [sta::worst_slack_cmd min] * 1e9 }] \
-  [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]]
+eco_parasitics 5_4_eco_after
+eco_summary "after ECO"

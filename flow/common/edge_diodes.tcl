@@ -1,7 +1,7 @@
 # Antenna diodes at the partition edge
 # The lane's abstract carries no antenna values, so a net that crosses a lane's edge can break the antenna rule in the
 # joined GDS while each level's own check passes. Before global routing, a diode goes beside every gate that such a net
-# reaches: in the lane, the gates behind its input ports, and in the top, the gates that a lane output drives.
+# reaches: the gates behind each level's input ports, and in the top also the gates that a lane output drives.
 
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -18,14 +18,15 @@ proc edge_gates { net } {
 }
 
 # Nets that cross the edge
+# At both levels the input ports' nets: the router's antenna check left haddr[5] at a ratio of 552 into the top's input
+# buffer, which sign-off found.
 set edge_nets {}
-if { $::env(DESIGN_NAME) == "hsd_lane" } {
-  foreach bterm [$block getBTerms] {
-    if { [$bterm getIoType] == "INPUT" && [$bterm getSigType] == "SIGNAL" && [$bterm getNet] != "NULL" } {
-      lappend edge_nets [$bterm getNet]
-    }
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] == "INPUT" && [$bterm getSigType] == "SIGNAL" && [$bterm getNet] != "NULL" } {
+    lappend edge_nets [$bterm getNet]
   }
-} else {
+}
+if { $::env(DESIGN_NAME) != "hsd_lane" } {
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getType] != "BLOCK" || [[$inst getMaster] getName] != "hsd_lane" } {
       continue

@@ -129,6 +129,29 @@ dict for {number order} $chains {
     set previous [[$inst findITerm Q] getNet]
   }
 
+  # Lockup latch in the lane
+  # Chain 1 runs on the lane's clk_core tree, and the top joins its scan_out to scan_in[2], whose chain runs on the
+  # clk_half tree. A latch open while clk_core is low holds the last chain 1 bit through the high phase, which covers
+  # the skew between the two trees in shift. It stands in the lane, so that the top joins the two pins by a wire.
+  if { $level eq "hsd_lane" && $number == 1 } {
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] scan_lockup]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_lockup_tie]
+    set held [odb::dbNet_create $block scan_lockup_q]
+    set high [odb::dbNet_create $block scan_lockup_high]
+    [$latch findITerm D] connect $previous
+    [$latch findITerm Q] connect $held
+    [$latch findITerm GATE_N] connect [[$block findBTerm clk_core] getNet]
+    [$latch findITerm RESET_B] connect $high
+    [$tie findITerm L_HI] connect $high
+    set last [lindex $order end]
+    lassign [$last getLocation] x y
+    $latch setLocation $x $y
+    $tie setLocation [expr { $x + 5 * $dbu }] $y
+    $latch setPlacementStatus PLACED
+    $tie setPlacementStatus PLACED
+    set previous $held
+  }
+
   set port [$block findBTerm "scan_out\[$number\]"]
   set tied [$port getNet]
   $port connect $previous
@@ -174,44 +197,9 @@ foreach port [$block getBTerms] {
   $buffer setPlacementStatus PLACED
 }
 
-# Lockup latches at the top
-# Chain 1 of each lane runs on the clk_core tree and chain 2 on the clk_half tree. A latch open while clk_core is low
-# holds the last chain 1 bit through the high phase, which covers the skew between the two trees in shift.
-if { $level eq "hsd" } {
-  set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
-  set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
-  foreach lane [$block getInsts] {
-    if { [[$lane getMaster] getName] ne "hsd_lane" } {
-      continue
-    }
-    set name [$lane getName]
-    set into [$lane findITerm "scan_in\[2\]"]
-    set from [[$lane findITerm "scan_out\[1\]"] getNet]
-    set latch [odb::dbInst_create $block $latch_master "${name}_scan_lockup"]
-    set tie [odb::dbInst_create $block $tie_master "${name}_scan_lockup_tie"]
-    set held [odb::dbNet_create $block "${name}_scan_lockup_q"]
-    set high [odb::dbNet_create $block "${name}_scan_lockup_high"]
-
-    $into connect $held
-    [$latch findITerm D] connect $from
-    [$latch findITerm Q] connect $held
-    [$latch findITerm GATE_N] connect [[$lane findITerm clk_core] getNet]
-    [$latch findITerm RESET_B] connect $high
-    [$tie findITerm L_HI] connect $high
-
-    # Beside the lane's scan pins, in the band under the lane; detailed placement legalizes both cells
-    set pin_box [$into getBBox]
-    set y [expr { [[$lane getBBox] yMin] - 10 * $dbu }]
-    $latch setLocation [$pin_box xCenter] $y
-    $tie setLocation [expr { [$pin_box xCenter] + 5 * $dbu }] $y
-    $latch setPlacementStatus PLACED
-    $tie setPlacementStatus PLACED
-  }
-}
-
 # Chain file
 # One line a chain: its number, its length in flops and its flops from scan_in to scan_out. At the top, chains 0 to 3
-# run through lane K's chains 0 to 3, taken from the lane's own chain file; the lockup latch adds no shift.
+# run through lane K's chains 0 to 3, taken from the lane's own chain file; the lane's lockup latch adds no shift.
 set chain_file [open $::env(HSD_SCAN_CHAINS) w]
 if { $level eq "hsd" } {
   set lane_file [open $::env(HSD_LANE_SCAN_CHAINS)]

@@ -67,32 +67,50 @@ set lane_bottom [[[lindex $lanes 0] getBBox] yMin]
 # Each trunk runs in its own row of the south band, clk_core below clk_half.
 set trunk_rows [dict create clk_core 0.25 clk_half 0.55]
 set local_nets {}
-set lockups {}
 foreach {clock gate} {clk_core u_clocks.u_gate_core.u_cell clk_half u_clocks.u_gate_half.u_cell clk_qtr u_clocks.u_gate_qtr.u_cell} {
   set gate_inst [$block findInst $gate]
   if { $gate_inst == "NULL" } {
     utl::error FLW 911 "clock gate $gate not found"
   }
-  set root_net [[$gate_inst findITerm GCLK] getNet]
+  set gate_net [[$gate_inst findITerm GCLK] getNet]
   lassign [$gate_inst getLocation] gate_x gate_y
 
+  # Root buffer beside the gate, which then drives only its input: the gate's output has a 300 fF limit
+  set root_net [add_buffer $trunk_master ${clock}_root $gate_net $gate_x $gate_y]
+  foreach iterm [$gate_net getITerms] {
+    set inst [$iterm getInst]
+    if { $inst == $gate_inst || [$inst getName] == "${clock}_root" } {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  foreach bterm [$gate_net getBTerms] {
+    utl::error FLW 912 "$clock gate drives port [$bterm getName]"
+  }
+
   # Local root for the top's own sinks
-  # Every load but the lane pins moves below it. The out_clk port buffer goes too, so that the result port's clock
-  # leaves with the latency of the registers that launch and capture at that port. The scan lockup latches belong to
-  # the lane whose chain they join, and follow that lane's pin.
+  # Every load but the lane pins moves below it, with two held back until the tree is built (clock_match.tcl). The
+  # out_clk port buffer would stop the tree builder on its net (CTS-0105); it later joins the branch of the result
+  # registers. The calibration macros would get a macro tree of their own, shallower than the registers' (1.4 ns of
+  # spread); they later hang on buffers beside the nearest register leaf.
   set local_net [add_buffer $local_master ${clock}_local $root_net $gate_x $gate_y]
   set lane_pins {}
+  set out_clk_buffer [[[$block findBTerm out_clk] getNet] getFirstOutput]
   foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
-    if { $inst == $gate_inst || [$inst getName] == "${clock}_local" } {
+    if { [$inst getName] == "${clock}_root" || [$inst getName] == "${clock}_local" } {
       continue
     }
     if { [[$inst getMaster] getName] == "hsd_lane" } {
       lappend lane_pins $iterm
       continue
     }
-    if { [string match *_scan_lockup [$inst getName]] } {
-      lappend lockups $iterm
+    if { $out_clk_buffer != "NULL" && $inst == [$out_clk_buffer getInst] } {
+      $iterm disconnect
+      continue
+    }
+    if { [[$inst getMaster] getName] == "RM_IHPSG13_1P_1024x32_c2_bm_bist" } {
       $iterm disconnect
       continue
     }
@@ -137,12 +155,6 @@ foreach {clock gate} {clk_core u_clocks.u_gate_core.u_cell clk_half u_clocks.u_g
   }
   utl::info FLW 914 [format "%s trunk: root at %.1f um, %d repeaters each way, branches at %.1f and %.1f um" \
     $clock [expr { $root_x / $dbu }] $count [expr { $branch_west / $dbu }] [expr { $branch_east / $dbu }]]
-}
-
-# Lockup latches on their lane's clk_core pin net
-foreach iterm $lockups {
-  set lane [$block findInst [string map {_scan_lockup {}} [[$iterm getInst] getName]]]
-  $iterm connect [[$lane findITerm clk_core] getNet]
 }
 
 # Tree builder on the local roots and hclk only
