@@ -34,7 +34,7 @@ set_output_delay {*}$outside -max 5.172 $edge_outputs
 set_output_delay {*}$outside -min 0.000 $edge_outputs
 
 # clk_core outputs
-set core_outputs [get_ports {stat_* scan_out[0] scan_out[1]}]
+set core_outputs [get_ports {stat_* scan_out[0]}]
 set_output_delay {*}$outside -max 4.310 $core_outputs
 set_output_delay {*}$outside -min 0.000 $core_outputs
 
@@ -43,7 +43,9 @@ set outside [at_mean_arrival clk_half]
 set half_inputs [get_ports {scan_in[2] scan_in[3]}]
 set_input_delay {*}$outside -max 8.620 $half_inputs
 set_input_delay {*}$outside -min 0.000 $half_inputs
-set half_outputs [get_ports {res_* scan_out[2] scan_out[3]}]
+# scan_out[1] leaves from the lockup latch, which opens at the falling clk_core edge, and the top joins it to scan_in[2],
+# whose chain runs on clk_half: it is budgeted against clk_half like scan_in[2].
+set half_outputs [get_ports {res_* scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$outside -max 8.620 $half_outputs
 set_output_delay {*}$outside -min 0.000 $half_outputs
 

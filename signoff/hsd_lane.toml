@@ -43,14 +43,14 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
-name = ["stat_*", "scan_out[0]", "scan_out[1]"]
+name = ["stat_*", "scan_out[0]"]
 modes = ["func"]
 output_ns = [0.0, 4.31]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
-name = ["res_*", "scan_in[2]", "scan_in[3]", "scan_out[2]", "scan_out[3]"]
+name = ["res_*", "scan_in[2]", "scan_in[3]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes = ["func"]
 input_ns = [0.0, 8.62]
 output_ns = [0.0, 8.62]
