@@ -37,15 +37,18 @@ set_output_delay {*}$outside -min 0.000 $edge_outputs
 set core_outputs [get_ports {stat_* scan_out[0]}]
 set_output_delay {*}$outside -max 4.310 $core_outputs
 set_output_delay {*}$outside -min 0.000 $core_outputs
+# scan_out[1] leaves from the scan lockup latch, which opens at the falling clk_core edge, so it leaves half a period
+# later than a register's output. The top joins it by wire to scan_in[2], whose scan path (only used in shift) is
+# captured on clk_half; 2.0 ns of the period stay outside.
+set_output_delay {*}$outside -max 2.000 [get_ports {scan_out[1]}]
+set_output_delay {*}$outside -min 0.000 [get_ports {scan_out[1]}]
 
 # clk_half ports
 set outside [at_mean_arrival clk_half]
 set half_inputs [get_ports {scan_in[2] scan_in[3]}]
 set_input_delay {*}$outside -max 8.620 $half_inputs
 set_input_delay {*}$outside -min 0.000 $half_inputs
-# scan_out[1] leaves from the lockup latch, which opens at the falling clk_core edge, and the top joins it to scan_in[2],
-# whose chain runs on clk_half: it is budgeted against clk_half like scan_in[2].
-set half_outputs [get_ports {res_* scan_out[1] scan_out[2] scan_out[3]}]
+set half_outputs [get_ports {res_* scan_out[2] scan_out[3]}]
 set_output_delay {*}$outside -max 8.620 $half_outputs
 set_output_delay {*}$outside -min 0.000 $half_outputs
 

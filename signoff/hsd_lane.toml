@@ -49,8 +49,16 @@ output_ns = [0.0, 4.31]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# scan_out[1] leaves from the scan lockup latch, half a clk_core period after a register's output would
 [[timing.port]]
-name = ["res_*", "scan_in[2]", "scan_in[3]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+name = "scan_out[1]"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["res_*", "scan_in[2]", "scan_in[3]", "scan_out[2]", "scan_out[3]"]
 modes = ["func"]
 input_ns = [0.0, 8.62]
 output_ns = [0.0, 8.62]

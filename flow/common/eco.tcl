@@ -212,13 +212,17 @@ if { $repair == "targeted" } {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 
-  # Repair on global-route estimates
+  # Repair on placement, then global-route estimates
   # Fillers come out so that new buffers find room. The resizer has no estimate for the extracted nets and falls back
-  # to wire-load models (EST-0027), so the block is routed globally again and repaired on those estimates, which see
-  # the detours around the lanes that placement estimates miss (a top net routed to 344 fF against 300 fF). The
-  # margins keep capacitance 30% inside the limits.
+  # to wire-load models (EST-0027). On placement estimates it buffers the long wires of the lanes' configuration bus;
+  # on global-route estimates, after the new buffers are legalized, it sees the detours around the lanes that
+  # placement estimates miss (a top net routed to 344 fF against 300 fF), but alone it left buffers driving 1 pF
+  # across two lanes. The margins keep capacitance 30% inside the limits.
   remove_fillers
   strip_wires
+  estimate_parasitics -placement
+  repair_design -cap_margin 30 -slew_margin $::env(SLEW_MARGIN)
+  detailed_placement
   source $::env(FASTROUTE_TCL)
   global_route -congestion_iterations 30
   estimate_parasitics -global_routing
