@@ -139,10 +139,58 @@ proc mend_ports { port_targets hold_margin } {
   }
 }
 
+# The cells that were there before the repair stay locked while the new and resized ones are legalized.
+proc legalize_new { before } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" \
+      && [dict get $before [$inst getName]] == [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Delay cells in series in front of each macro input whose hold slack is under the margin, one at a time while it is;
+# none where setup would be left with less than 1 ns. The first cell drives the pin, and each further one goes in front
+# of the one before, so that the pin always sees the smallest cell's output slew (a larger delay cell at the pin left
+# 0.65 ns of slew against the banks' 0.6 ns). Returns the number of cells.
+proc mend_macro_inputs { margin prefix } {
+  set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set added 0
+  set index 0
+  foreach iterm [macro_pins INPUT] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if { [pin_hold_slack $name] >= $margin * 1e-9 } {
+      continue
+    }
+    lassign [iterm_centre $iterm] x y
+    set target $name
+    set count 0
+    while { [pin_hold_slack $name] < $margin * 1e-9 && $count < [llength $delay_cells] \
+      && [pin_setup_slack $name] > 1.0e-9 } {
+      set cell_name ${prefix}_${index}_$count
+      insert_buffer -buffer_cell [lindex $delay_cells $count] -load_pins [list [get_pins $target]] \
+        -location [list $x $y] -buffer_name $cell_name -net_name ${cell_name}_net
+      set target $cell_name/A
+      incr count
+      incr added
+    }
+    if { [pin_hold_slack $name] < $margin * 1e-9 } {
+      utl::warn FLW 934 [format "%s: hold slack %.3f ns after %d delay cells" $name \
+        [expr { [pin_hold_slack $name] * 1e9 }] $count]
+    }
+    incr index
+  }
+  return $added
+}
+
 set port_targets [listed_ports]
 if { $repair == "targeted" } {
-  set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-  set max_cells [llength $delay_cells]
   set hold_pins {}
   foreach iterm [macro_pins INPUT] {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -161,28 +209,7 @@ if { $repair == "targeted" } {
   }
   remove_fillers
 
-  # Delay cells in series in front of a macro input, one at a time while its hold slack is under the margin; none
-  # where setup would be left with less than 1 ns.
-  set added 0
-  set index 0
-  foreach entry $hold_pins {
-    lassign $entry iterm name
-    lassign [iterm_centre $iterm] x y
-    set count 0
-    while { [pin_hold_slack $name] < $hold_margin * 1e-9 && $count < $max_cells \
-      && [pin_setup_slack $name] > 1.0e-9 } {
-      set cell [lindex $delay_cells $count]
-      insert_buffer -buffer_cell $cell -load_pins [list [get_pins $name]] -location [list $x $y] \
-        -buffer_name eco_hold_${index}_$count -net_name eco_hold_${index}_${count}_net
-      incr count
-      incr added
-    }
-    if { [pin_hold_slack $name] < $hold_margin * 1e-9 } {
-      utl::warn FLW 934 [format "%s: hold slack %.3f ns after %d delay cells" $name \
-        [expr { [pin_hold_slack $name] * 1e9 }] $count]
-    }
-    incr index
-  }
+  set added [mend_macro_inputs $hold_margin eco_hold]
   utl::info FLW 935 "ECO: $added delay cells in front of [llength $hold_pins] macro inputs"
   mend_ports $port_targets $hold_margin
 
@@ -214,44 +241,64 @@ if { $repair == "targeted" } {
 
   # Repair on placement, then global-route estimates
   # Fillers come out so that new buffers find room. The resizer has no estimate for the extracted nets and falls back
-  # to wire-load models (EST-0027). On placement estimates it buffers the long wires of the lanes' configuration bus;
-  # on global-route estimates, after the new buffers are legalized, it sees the detours around the lanes that
-  # placement estimates miss (a top net routed to 344 fF against 300 fF), but alone it left buffers driving 1 pF
-  # across two lanes. The margins keep capacitance 30% inside the limits.
+  # to wire-load models (EST-0027). On placement estimates it buffers the long wires of the lanes' configuration bus.
+  # The global route then shows the detours around the lanes and macros that placement estimates miss (a top net
+  # routed to 344 fF against 300 fF), and each further round mends them on global-route estimates with an incremental
+  # global route, so that the route the detailed router follows is the one that was repaired; a full global route
+  # after the repair took other detours, and left 72 slew and capacitance misses in a trial top. The margins keep
+  # capacitance 30% inside the limits. The cells that were there stay locked while new and resized ones are legalized.
   remove_fillers
   strip_wires
   estimate_parasitics -placement
   repair_design -cap_margin 30 -slew_margin $::env(SLEW_MARGIN)
-  detailed_placement
+  legalize_new $before
   source $::env(FASTROUTE_TCL)
   global_route -congestion_iterations 30
-  estimate_parasitics -global_routing
-  repair_design -cap_margin 30 -slew_margin $::env(SLEW_MARGIN)
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-  mend_ports $port_targets $hold_margin
-}
-
-# The cells that were there stay locked while the new and resized ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" \
-    && [dict get $before [$inst getName]] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  for { set round 1 } { $round <= 3 } { incr round } {
+    estimate_parasitics -global_routing
+    set misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+    utl::info FLW 941 "ECO round $round: $misses slew or capacitance misses on global-route estimates"
+    global_route -start_incremental
+    repair_design -cap_margin 30 -slew_margin $::env(SLEW_MARGIN)
+    if { $round == 3 || $misses == 0 } {
+      repair_timing -setup -setup_margin $setup_margin
+      repair_timing -hold -hold_margin $hold_margin
+      mend_ports $port_targets $hold_margin
+    }
+    legalize_new $before
+    global_route -end_incremental
+    if { $misses == 0 } {
+      break
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# Every net loses its wires and the block is routed again. The router cannot read back its own off-grid access to the
-# macros' pins and the ports (DRT-1010), keeping the other wires left it with shorts on all sides, and an incremental
-# global route of the rest stopped on congestion (GRT-0232).
-strip_wires
-source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30
+if { $repair == "targeted" } {
+  legalize_new $before
+  # Every net loses its wires and the block is routed again. The router cannot read back its own off-grid access to
+  # the macros' pins and the ports (DRT-1010), keeping the other wires left it with shorts on all sides, and an
+  # incremental global route of the rest stopped on congestion (GRT-0232).
+  strip_wires
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30
+
+  # One round on the new global route: the new route moved a bank input from 0.1 ns of hold slack to none, and a
+  # buffer chain of the arbiter's slot select from 0.74 ns of setup slack to 0.08 ns. Macro inputs under the hold
+  # margin get more delay cells, and paths under the setup margin are repaired by sizing, with an incremental global
+  # route, so that the detailed router follows the route that was judged.
+  estimate_parasitics -global_routing
+  lassign [eco_summary "on the new global route"] route_setup route_hold route_electrical
+  global_route -start_incremental
+  set added [mend_macro_inputs $hold_margin eco_route_hold]
+  utl::info FLW 942 "ECO: $added more delay cells in front of macro inputs on the new global route"
+  if { $route_setup < $::env(HSD_ECO_ROUTE_SETUP_MARGIN) * 1e-9 } {
+    repair_timing -setup -setup_margin $::env(HSD_ECO_ROUTE_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+  }
+  legalize_new $before
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  eco_summary "after the round on the global route"
+}
 repair_antennas -iterations 5
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
