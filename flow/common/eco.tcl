@@ -169,14 +169,23 @@ proc mend_macro_inputs { margin prefix } {
       continue
     }
     lassign [iterm_centre $iterm] x y
-    set target $name
+    set target $iterm
     set count 0
     while { [pin_hold_slack $name] < $margin * 1e-9 && $count < [llength $delay_cells] \
       && [pin_setup_slack $name] > 1.0e-9 } {
       set cell_name ${prefix}_${index}_$count
-      insert_buffer -buffer_cell [lindex $delay_cells $count] -load_pins [list [get_pins $target]] \
+      set load [get_pins "[[$target getInst] getName]/[[$target getMTerm] getName]"]
+      if { [llength $load] != 1 } {
+        utl::error FLW 943 "ECO: pin [[$target getInst] getName]/[[$target getMTerm] getName] not found"
+      }
+      insert_buffer -buffer_cell [lindex $delay_cells $count] -load_pins [list $load] \
         -location [list $x $y] -buffer_name $cell_name -net_name ${cell_name}_net
-      set target $cell_name/A
+      # The new cell now drives the pin or cell input that it went in front of (the tool may add a number to its name).
+      set driver [[[$target getNet] getFirstOutput] getInst]
+      if { [[$driver getMaster] getName] != [lindex $delay_cells $count] } {
+        utl::error FLW 944 "ECO: [$driver getName] in front of [$target getName] is not the new delay cell"
+      }
+      set target [$driver findITerm A]
       incr count
       incr added
     }
@@ -214,6 +223,7 @@ if { $repair == "targeted" } {
   mend_ports $port_targets $hold_margin
 
   # A buffer beside each macro output loaded over 80% of its limit, which takes the long wire
+  set index 0
   set scene [sta::find_scene slow]
   foreach iterm [macro_pins OUTPUT] {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -259,10 +269,14 @@ if { $repair == "targeted" } {
     set misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
     utl::info FLW 941 "ECO round $round: $misses slew or capacitance misses on global-route estimates"
     global_route -start_incremental
-    repair_design -cap_margin 30 -slew_margin $::env(SLEW_MARGIN)
+    # Wider margins on global-route estimates: at 15% of slew and 30% of capacitance the detailed route still came
+    # out with five slew misses and one capacitance miss in sign-off.
+    repair_design -cap_margin 40 -slew_margin 30
     if { $round == 3 || $misses == 0 } {
       repair_timing -setup -setup_margin $setup_margin
       repair_timing -hold -hold_margin $hold_margin
+      set added [mend_macro_inputs $hold_margin eco_route_hold]
+      utl::info FLW 942 "ECO: $added delay cells in front of macro inputs on the global route"
       mend_ports $port_targets $hold_margin
     }
     legalize_new $before

@@ -17,12 +17,24 @@ proc edge_gates { net } {
   return $gates
 }
 
+# A clock port that reaches the divider's clock gates directly gets no diode: its net is short (60 fF), and with the
+# diodes on it sign-off no longer saw a buffer at the port.
+proc feeds_clock_gate { net } {
+  foreach iterm [$net getITerms] {
+    if { [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Nets that cross the edge
 # At both levels the input ports' nets: the router's antenna check left haddr[5] at a ratio of 552 into the top's input
 # buffer, which sign-off found.
 set edge_nets {}
 foreach bterm [$block getBTerms] {
-  if { [$bterm getIoType] == "INPUT" && [$bterm getSigType] == "SIGNAL" && [$bterm getNet] != "NULL" } {
+  if { [$bterm getIoType] == "INPUT" && [$bterm getSigType] == "SIGNAL" && [$bterm getNet] != "NULL" \
+    && ![feeds_clock_gate [$bterm getNet]] } {
     lappend edge_nets [$bterm getNet]
   }
 }

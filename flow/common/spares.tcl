@@ -6,7 +6,12 @@ set core [$block getCoreArea]
 
 # One group of spares every 150 um where rows exist, inputs tied low but the flop clock, outputs open
 set spare_pitch [expr { round(150.0 * $dbu) }]
-set spare_masters {sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_mux2_2 sg13g2_xor2_1 sg13g2_sdfrbp_1}
+set spare_masters {sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_mux2_2 sg13g2_xor2_1}
+# Spare flops only where HSD_SPARE_FLOPS is 1 (the lane). Across the top's bands they hang far from any other sink of
+# their clock, and sign-off found their clock pins at up to 226 ps of slew against 150 ps.
+if { ![info exists ::env(HSD_SPARE_FLOPS)] || $::env(HSD_SPARE_FLOPS) } {
+  lappend spare_masters sg13g2_sdfrbp_1
+}
 
 # Clock net with the most flops
 # A spare flop with a tied clock counts as an unclocked register, so spare flops hang on the busiest clock net instead.

@@ -31,6 +31,8 @@ export HSD_SOUTH_BAND = 40
 export HSD_NORTH_BAND = 80
 
 # Placement
+# No spare flops at the top: their clock pins would hang far from any other clk_qtr sink (flow/common/spares.tcl).
+export HSD_SPARE_FLOPS = 0
 # The lanes leave the top only TopMetal1 across them, and the routability mode spreads the band nets' boxes over the lanes,
 # where it can relieve nothing, so the top is placed for wire length and timing alone.
 export GPL_ROUTABILITY_DRIVEN = 0
