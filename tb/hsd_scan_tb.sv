@@ -135,7 +135,7 @@ module hsd_scan_tb;
   end
 
   // Shift
-  // Bit m of the pattern enters before rising edge m + 1 and must be on scan_out after edge m + L. The pattern is random,
+  // Bit m of the pattern enters before rising edge m + 1 and must be on scan_out in the low phase after edge m + L. The pattern is random,
   // so a chain one flop short or long shows up as mismatches.
   logic [CHAINS-1:0] pattern [];
   int compared [CHAINS];
@@ -172,6 +172,9 @@ module hsd_scan_tb;
       scan_in = pattern[shift];
       @(posedge clk);
       @(negedge clk);
+      // Sampled midway through the low phase: a lockup latch at a chain's end opens only after the falling edge has
+      // come through its clock tree.
+      #(SHIFT_HALF_PERIOD / 2);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (shift + 1 >= length[chain]) begin
           entered = pattern[shift + 1 - length[chain]];
