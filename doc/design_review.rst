@@ -59,8 +59,8 @@ whether it has run and with what result.
      - With ``test_mode`` high every generated reset comes from the ``rst_n``
        pin.
      - Scan shift simulation through every chain at the top level
-       (``scripts/scan_check.sh``), run so far on the placed netlists; the
-       final netlist is still to come.
+       (``scripts/scan_check.sh``): passes on the final netlists of top
+       run 6 and lane run 4, 8 chains (``runs/signoff_round2.rst``).
    * - DR5
      - Software loads coefficients while ``rst_n`` is low, or ``hresetn`` is
        asserted after the core end took a write but before its acknowledge

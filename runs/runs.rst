@@ -129,6 +129,39 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - not finished
      - n/a
      - :doc:`top_clock_route`
+   * - lane-7
+     - hsd_lane
+     - ``7597bde`` (flow of ``95cadc3``)
+     - GDS, whole sign-off (runs 4, 5)
+     - +0.77
+     - 0
+     - -0.03
+     - 0
+     - 0
+     - 499,550
+     - :doc:`signoff_round2`
+   * - top-5
+     - hsd
+     - ``7597bde`` (flow of ``1a168af``)
+     - GDS, sign-off (slack, electrical, clocks only)
+     - +0.90
+     - 0
+     - -0.04
+     - 0
+     - n/a
+     - n/a
+     - :doc:`signoff_round2`
+   * - top-6
+     - hsd
+     - ``7597bde`` (flow of ``95cadc3``)
+     - GDS, whole sign-off
+     - +1.18
+     - 0
+     - -0.08
+     - 0
+     - 0
+     - 269,470
+     - :doc:`signoff_round2`
 
 Function runs (bench, mutants) are in :doc:`function`. ``notes_flow.md``
 keeps the raw notes of the first flow runs: commands, stage times and

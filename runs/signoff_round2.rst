@@ -69,6 +69,14 @@ The electrical row was stale (the capacitance at the bank outputs is
 mended) and is removed; the run is repeated with the list as it stands
 (run 5 below).
 
+Lane run 5 (the same build, sign-off again)
+-------------------------------------------
+
+``signoff run signoff/hsd_lane.toml -j 4 --record``, whole (2,731 s):
+``SIGNOFF OPEN hsd_lane``, 27 checks pass, open only the hold miss above
+(``runs/reports/hsd_lane_signoff_run5.txt``). Its figures are in
+``runs/signoff.csv``.
+
 Top run 6
 ---------
 
@@ -82,6 +90,29 @@ with both corners) are not sign-off's: it read setup -0.460 ns where
 sign-off reads +0.9 ns, since with several corners loaded a divided clock
 takes the slow corner's latency up to its divider.
 
+``signoff run signoff/hsd.toml -j 8 --record``, whole (4,174 s, most of it
+DRC): 26 checks pass, among them DRC, routing, antenna, grid (VSS now in
+one piece), IR drop, power, equivalence and RTL against netlist (the
+lockup latch now in the lane), crossings, clocks (tree, clock slew, port
+skew), gate-level simulation, bench, coverage, mutants and macros. Setup
++1.182 ns (slow). What did not pass (``runs/reports/hsd_signoff_run2.txt``):
+
+.. code-block:: text
+
+   FAIL  slack        hold/func/slow_1p08V_125C: -0.084352 ns, u_bridge.cal_wdata[12]$_DFFE_PP_/Q to u_calib.u_cal0.u_macro/A_DIN[12]; 2 of 3822 endpoints
+                      hold/func/fast_1p32V_m40C: -0.021561 ns, same path; the shift mode alike
+   OPEN  electrical   slew/func/slow_1p08V_125C: u_calib.u_cal1.u_macro/A_ADDR[6] 0.5981 ns (at most 0.5952)
+                      port_buffers: clk_core meets logic with no buffer or pad between
+   OPEN  levels       hsd_lane: build/signoff/hsd_lane/report.json says FAIL (run 4; run 5 is OPEN)
+   FAIL  lvs          nothing fails under the pending row hsd:lvs: remove the row
+   FAIL  record       nothing fails under the pending row hsd:record: remove the row
+
+LVS and the record passed once the lane's run showed it clean and the
+run wrote its figures; both rows are removed. The calibration macro hold
+miss was not in the list when the run started and is listed now. The
+ECO stage's global-route rounds saw no macro input under its margin in
+their multi-corner session; sign-off, one corner at a time, does.
+
 Own checks on the final databases of run 6 and lane run 4
 ---------------------------------------------------------
 
@@ -93,6 +124,23 @@ Own checks on the final databases of run 6 and lane run 4
    UTILIZATION PASS: lane 52.8%, channels 30.00 40.00 40.00 30.00 um
    SCAN PASS: 4 chains, 1217 shifts at 40 ns          (lane final netlist)
    SCAN FAIL: 1 failed checks                         (same, one flop bypassed by tests/faults/scan_broken_chain.tcl)
+   SCAN PASS: 8 chains, 3767 shifts at 40 ns          (top and lane final netlists)
+   PHASE PASS: 6 releases, 1166 gate edges and 440 enable changes checked   (final netlists)
+   FLAT FAIL: func slow: setup +0.808 hold -0.134 ns; func fast: setup +2.900 hold -0.115 ns;
+              shift slow: setup +2.795 hold -0.134 ns; shift fast: setup +6.135 hold -0.115 ns
+
+The scan bench now samples the outputs midway through the low phase: with
+the lockup latch at the end of the lane's chain 1, sampling at the falling
+edge read that chain one bit late. Flat timing finds hold misses that
+neither level's own run sees: inside the lanes, ``clk_core`` registers that
+drive ``clk_half`` registers with no logic between (``u_config.peak_min``
+to ``u_peak.threshold``, -0.13 ns). The top matched its two trunks at the
+lanes' mean register arrival, so ``clk_half`` reaches the lane pins about
+0.9 ns after ``clk_core`` (0.4 ns of lane latency difference and 0.45 ns of
+trunk routing that the placement estimate missed), while the lane was
+signed off with both clocks arriving together. The next top build should
+match the trunks at the lane pins and measure them after routing. Flat
+timing also shows the bank and calibration macro hold misses above.
 
 The clock check passed on a trial top as well, routed on the previous lane
 (spread at most 0.38 ns, crossing skew 0.49 ns), where the first round's

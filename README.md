@@ -24,15 +24,16 @@ registers (orange) along their pin rows. Both pictures are drawn by
 `scripts/layout_picture.py` from the final databases of the runs named
 below.
 
-**Status: not signed off.** Both levels are routed to GDS and have been through `signoff
-run`. In the lane's whole run every check that had finished passes but
-hold and capacitance at one bank's pins and the minimum-area markers of a
-flow fault since fixed, which DRC also reports as minimum-area markers,
-with two Metal2 spacing markers besides (the first build's DRC was clean). The top's run was still in its later checks (DRC, LVS,
-IR drop, gate-level simulation) when these figures were taken, with setup
-and hold met in the functional mode and a list of misses in
-`signoff/pending`. The own clock check finds the insertion delays within
-their limits but two skews over 0.7 ns. See Open items.
+**Status: not signed off.** Both levels are routed to GDS and have each
+had a whole `signoff run` on the same build. The lane's verdict is
+`SIGNOFF OPEN`: 27 checks pass, DRC and LVS among them, and one bank data
+pin misses hold by 0.034 ns. The top's run passes 26 checks, DRC, LVS of
+the top, IR drop, grid, clocks, crossings and equivalence among them; it
+misses hold by 0.084 ns at two calibration macro inputs and slew by 3 ps
+at one, and `clk_core` has no port buffer. The own checks pass but flat
+timing, which finds hold misses inside the lanes at `clk_core` to
+`clk_half` registers, since the top's trunks deliver `clk_half` late at
+the lane pins. See Open items.
 
 ## RTL freeze
 
@@ -44,36 +45,38 @@ commit and in `runs/`. Coverage and mutants run in CI on every landing.
 
 ## Targets and results
 
-RTL of commit `7597bde` (frozen). The lane's figures are from its third
-whole `signoff run` (flow of commit `8420296`, records in
-[runs/lane_signoff.rst](runs/lane_signoff.rst)); the top's are from its
-first whole run on the same lane, with the top routed on the views of the
-lane's previous build (same pins and floorplan) and the final lane GDS
-merged ([runs/top_clock_route.rst](runs/top_clock_route.rst)). Timing is
-`signoff`'s, with extracted parasitics, 5% OCV and sign-off's RC scaling;
-the top is timed on the lane's Liberty views. [runs/](runs/runs.rst)
-records each run.
+RTL of commit `7597bde` (frozen). The lane's figures are from its runs 4
+and 5 (one build, flow of commit `95cadc3`), the top's from its run 6
+(flow of `95cadc3`, routed on the lane views of the lane build's first
+ECO round, with the final lane GDS and views merged and read at
+sign-off); records in [runs/signoff_round2.rst](runs/signoff_round2.rst),
+figures of both whole runs in `runs/signoff.csv`. Timing is `signoff`'s,
+with extracted parasitics, 5% OCV and sign-off's RC scaling; the top is
+timed on the lane's Liberty views. [runs/](runs/runs.rst) records each run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at least 28,901,376 points/s | 29,002,320 points/s | bench `workload` |
-| lane setup, functional, slow / fast | not negative | +1.066 / +2.728 ns | lane sign-off run 3 |
-| lane hold, functional | not negative | -0.118 ns slow, -0.088 ns fast, at 3 and 10 bank data pins (open) | lane sign-off run 3 |
-| top setup, functional, slow / fast | not negative | +1.126 / +4.977 ns | top sign-off run 1 |
-| top hold, functional, slow / fast | not negative | +0.942 / +0.326 ns; shift -0.041 ns at `scan_out[4]` (open) | top sign-off run 1 |
-| routing | no DRC marker | lane: DRC clean in run 1; run 3 has the minimum-area markers of the ECO fault and 2 Metal2 spacing markers (open); top: DRC not finished | runs 1 to 3 |
-| static IR drop | 2.0% lane, 1.0% top | lane 0.083% (run 1); top not finished | sign-off |
-| insertion delay | at most 5.1 ns, hclk 3.0 ns | 4.29 ns (clk_half, slow), hclk 1.15 ns | `make clock-check` |
-| skew within a domain | at most 0.7 ns | clk_core 0.45, clk_half 0.32, clk_qtr 1.43 ns (open) | `make clock-check` |
-| skew at ratio-clock crossings | at most 0.7 ns | 0.97 ns, lane clk_core to clk_half (open) | `make clock-check` |
-| lane utilization | 53% | 52.8% placed, 55.2% final | `make utilization` |
+| lane setup, functional, slow | not negative | +0.772 ns | lane sign-off run 5 |
+| lane hold | not negative | -0.034 ns slow, -0.015 ns fast, at one bank data pin (open) | lane sign-off run 5 |
+| top setup, functional, slow | not negative | +1.182 ns | top sign-off, run 6 |
+| top hold | not negative | -0.084 ns slow, -0.022 ns fast, at two calibration macro inputs, both modes (open) | top sign-off, run 6 |
+| electrical | Liberty and SDC limits | lane: pass; top: one slew 0.598 ns against 0.595 ns, and no buffer at `clk_core` (open) | sign-off |
+| routing and DRC | no marker | lane: pass; top: pass (lane inside as a black box, signed by its own run) | sign-off |
+| LVS | clean | lane: pass; top: pass | sign-off |
+| static IR drop | 2.0% lane, 1.0% top | both pass | sign-off |
+| insertion delay | at most 5.1 ns, hclk 3.0 ns | 3.43 ns (clk_half, slow), hclk 1.11 ns | `make clock-check` |
+| skew within a domain | at most 0.7 ns | clk_core 0.38, clk_half 0.24, clk_qtr 0.23, hclk 0.09 ns (slow) | `make clock-check` |
+| skew at ratio-clock crossings | at most 0.7 ns | 0.36 ns slow, 0.16 ns fast | `make clock-check` |
+| flat timing | not negative | setup +0.808 ns; hold -0.134 ns slow, -0.115 ns fast (open) | `make flat-timing` |
+| lane utilization | 53% | 52.8% placed | `make utilization` |
 | channels between lanes | at most 40 um | 30 um (40 um lane to centre macros) | `make utilization` |
 | die | about 5:1, derived | 7,637.76 x 1,357.02 um (5.6:1) | top floorplan |
-| lane cells (estimate 18,000) | INTERPOLATORS 2 to 4, nearest 18,000 | 20,547 logic cells at n = 2 | lane sign-off |
-| top cells (estimate 12,000) | limit 24,000 | 9,226 at synthesis | top synthesis |
-| divider phase | fixed phase from reset | passes on RTL; final netlists not run | `scripts/phase_check.sh` |
-| scan shift | every chain | passes on both placed netlists; final netlists not run | `scripts/scan_check.sh` |
-| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; lane 28 of 30 and 16 of 20 | CI, lane sign-off |
+| lane cells (estimate 18,000) | INTERPOLATORS 2 to 4, nearest 18,000 | 22,386 at synthesis, n = 2 | lane sign-off |
+| top cells (estimate 12,000) | limit 24,000 | 10,088 at synthesis | top sign-off |
+| divider phase | fixed phase from reset | passes on RTL and on the final netlists | `scripts/phase_check.sh` |
+| scan shift | every chain | passes on both final netlists (4 lane and 8 top chains) | `scripts/scan_check.sh` |
+| mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; lane 28 of 30 and 16 of 20 | CI, sign-off |
 | coverage | 90% of lines and branches | 99.72% and 97.81% | CI |
 
 ## Layout of the repository
@@ -113,35 +116,33 @@ only when the content of its inputs changes.
 
 ## Open items
 
-- Lane: hold at bank 1's data pins (-0.118 ns) and capacitance on two
-  bank outputs (73.1 fF against 64 fF). The ECO stage that would mend them
-  overflowed global routing with its hold buffers, so its repair is off for
-  the lane (`flow/hsd_lane/eco.tcl`).
-- Lane: the minimum-area markers of run 3 come from the ECO stage writing
-  its database after extraction; fixed, not yet rerun.
-- Top: clock skew. The `clk_qtr` calibration macros are clocked 1.4 ns
-  before the `clk_qtr` registers, and inside the lanes `clk_half` arrives
-  up to 0.97 ns after `clk_core`, since the `clk_half` trunk is slower than
-  the `clk_core` trunk. The trunks need matching against each other, not
-  only the top's registers against the lanes.
-- Top: the `clk_half` local root got no tree (70 loads), which also breaks
-  clock slew at the result registers; VSS does not reach the rows in the
-  channels; an antenna on `haddr[5]`; the equivalence and crossing
-  configuration for the lockup latches and `hresetn`; shift hold at
-  `scan_out[4]`. Each stands in `signoff/pending`.
-- Top: DRC, LVS, IR drop and gate-level simulation of the whole top had not
-  finished when this was written; flat timing in `sta`, scan shift and the
-  phase check on the final netlists were not run.
+Each stands in `signoff/pending` with its figure.
+
+- Lane: hold at `g_bank[0]` `A_DIN[23]`, -0.034 ns. The ECO stage puts
+  delay cells at the bank inputs and then routes the whole lane again
+  (incremental routing cannot read back the router's off-grid pin access,
+  DRT-1010); the new route moved this pin from +0.15 ns on the global route
+  to a miss. The next step is to place the bank-input delay cells before
+  the first route, where the estimates are known to be short of the
+  routed slews.
+- Top: hold at both calibration macros' `A_DIN[12]`, -0.084 ns, and slew
+  at `A_ADDR[6]` 3 ps over; the ECO stage's repair runs in one session with
+  both corners, where a divided clock takes the slow corner's latency, and
+  it did not see these pins. `clk_core` reaches the divider's clock gates
+  with no port buffer, which sign-off asks for.
+- Flat timing: hold -0.134 ns inside the lanes at `clk_core` to `clk_half`
+  registers with no logic between. The top matches its two trunks at the
+  lanes' mean register arrival, so `clk_half` reaches the lane pins about
+  0.9 ns after `clk_core`, while the lane is signed off with both arriving
+  together; the trunks should be matched at the lane pins, measured after
+  routing.
 - The bank capture registers sit on the stock tree's leaves near their
   bank, not on an explicit branch of each bank (DR3); the capture paths
-  meet setup in sign-off.
-- The top was routed on the views of the lane build before the final one;
-  `make signoff` from a clean checkout builds it on the final views. After
-  the runs above, the lane's final database, GDS and views were written
-  again with the ECO fix (the routed file copied, no new route); no
-  sign-off run has read those yet.
-- The top's final stage ran with the flow's own IR analysis switched off on
-  the command line (`PWR_NETS_VOLTAGES=` and `GND_NETS_VOLTAGES=`), since
-  that analysis stops on the cut-off VSS rows (PSM-0069). The committed
-  flow still stops there, so `make signoff` from a clean checkout stops at
-  the top's final report until the grid is mended.
+  meet setup in sign-off (+0.77 ns).
+- The top of run 6 was routed on the views of the lane build's first ECO
+  round; the final lane GDS and views are merged and read at sign-off.
+  The lane's final database comes from ECO code that later commits changed
+  only in the top's whole-block repair; `make signoff` from a clean
+  checkout builds both levels again in order.
+- The top's `levels` check reads the lane's run 4 report (FAIL on a stale
+  pending row); the lane's run 5 on the same build is OPEN.
