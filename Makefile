@@ -39,7 +39,7 @@ all: lane top
 # hsd_lane
 
 LANE := $(BUILD)/hsd_lane
-LANE_RTL = $(foreach file,$(RTL_FILES),$(if $(filter hsd_lane% hsd_sram_512x64.sv,$(notdir $(file))),$(file)))
+LANE_RTL = $(foreach file,$(RTL_FILES),$(if $(filter hsd_lane% hsd_sram_512x64.sv hsd_clock_gate.sv,$(notdir $(file))),$(file)))
 LANE_RESULTS := $(LANE)/results
 LANE_STAMPS := $(LANE)/stamps
 LANE_SETUP := $(FLOW_DIR)/hsd_lane/config.mk $(COMMON_SETUP)
@@ -284,8 +284,8 @@ utilization: $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	$(UTILIZATION) $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.odb --final $(LANE_RESULTS)/6_final.odb
 
 # Deliberate faults
-# lane_clock_late.tcl brings clk_core into lane 1 about 1 ns late, and floorplan_squeezed.py cuts the lane core to 80% of
-# its height and moves lane 1 20 um west. Each check must fail on them where the fault is.
+# lane_clock_late.tcl brings clk_core into lane 1 about 1 ns late, gated_group_late.tcl one gated group of lane 2 2 ns
+# late, and floorplan_squeezed.py cuts the lane core to 80% of its height and moves lane 1 20 um west. Each check must fail on them where the fault is.
 own-checks-catch: flat-timing-catches clock-check-catches utilization-catches
 
 flat-timing-catches: $(FLAT_INPUTS)
@@ -304,6 +304,10 @@ clock-check-catches: $(FLAT_INPUTS)
 	grep -E "^clock clk_core [a-z]+: .* insertion [0-9.]+ ns at u_lane1/" $(CHECKS)/clock_check_fault.log
 	grep -E "^CLOCKS FAIL: .*u_lane1 clk_half - clk_core -[0-9.]+ ns outside 0\.18" $(CHECKS)/clock_check_fault.log
 	! grep "did not run" $(CHECKS)/clock_check_fault.log
+	! $(FLAT) -f $(PROJECT_DIR)/tests/faults/gated_group_late.tcl -w $(CHECKS)/clock_check_gated clocks $(FLAT_INPUTS) \
+	  > $(CHECKS)/clock_check_gated.log 2>&1
+	grep -E "^CLOCKS FAIL: .*gated clk_[a-z]+ insertion [0-9.]+ ns over 5\.1" $(CHECKS)/clock_check_gated.log
+	! grep "did not run" $(CHECKS)/clock_check_gated.log
 
 utilization-catches: $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	@mkdir -p $(CHECKS)

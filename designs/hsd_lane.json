@@ -3,6 +3,7 @@
   "files": [
     "rtl/hsd_sync.sv",
     "rtl/hsd_sram_512x64.sv",
+    "rtl/hsd_clock_gate.sv",
     "rtl/hsd_lane_input.sv",
     "rtl/hsd_lane_correct.sv",
     "rtl/hsd_lane_pack.sv",

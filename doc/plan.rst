@@ -382,6 +382,83 @@ applies on top. Flat timing of both levels' final netlists judges the
 crossings themselves. The figures of the final build are in the README and
 in ``runs/closure.rst``.
 
+Clock gating
+~~~~~~~~~~~~
+
+From release 1.2 the registers that load rarely take their clock through a
+gate of their own. In release 1.1 the lane's flops drew 14.7 mW of its
+38.07 mW, nearly all of it at their clock pins, whether or not they loaded
+(``runs/recovery.rst``). Every gate is an ``sg13g2_slgcp_1`` behind
+``hsd_clock_gate``, the divider's cell type. A gate serves only registers
+that are written by the same load, and its enable is the load condition
+that the RTL decoded before, so the recirculating multiplexer in front of
+each gated register goes. A register whose gate could open for another
+register's load would keep its multiplexer; the groups below are chosen so
+that none does. If several registers shared one gate, each write would
+load all of them with the one value on their D pins: sixteen dark
+coefficients written one after the other would all end up holding the
+last.
+
+.. list-table:: Gate groups of a lane
+   :header-rows: 1
+
+   * - group
+     - clock
+     - gates
+     - flops a gate
+     - enable
+   * - each dark coefficient
+     - ``clk_core``
+     - 16
+     - 12
+     - bus register valid and address ``b``
+   * - each gain coefficient
+     - ``clk_core``
+     - 16
+     - 16
+     - bus register valid and address ``16 + b``
+   * - each edge-ring word
+     - ``clk_core``
+     - 16
+     - 64
+     - link register valid and word address ``w``
+   * - each window stack
+     - ``clk_half``
+     - 4
+     - 256
+     - the upper or lower load strobe, registered a cycle ahead
+   * - each bank's capture registers
+     - ``clk_core``
+     - 4
+     - 64
+     - the bank was accessed at the previous edge (a register of the bank
+       enable)
+
+A lane has 56 gates over 2,752 of its 3,643 flops. The capture registers
+used to load in every cycle. A bank's output changes only at the edge of an
+access, so loading them only in the cycle after one keeps exactly the
+values that the window reads. The edge ring has no pointers or tags of its
+own: each word comes with its address on the link, and the link's port
+registers, like the configuration bus registers, load in every cycle and
+are not gated.
+
+Every enable is a register or a small decode of registers of the gate's
+own clock. It must settle before the rising edge at the gate's clock pin,
+which comes earlier than at the gated registers by the delay of the
+gate's subtree, so a decode that would be long is registered a cycle
+ahead, as the window's load strobes are. The gates' test enable is
+``scan_enable``, so every gate is open while the chains shift, and the
+enable logic is exercised in capture. The divider's three gates keep
+``test_mode`` as their bypass.
+
+The gate takes the place of the branch buffer that would feed its group.
+The placer puts it at the centre of its group, since it drives nothing
+else, and the tree builder treats its clock pin as one sink of the parent
+tree and builds a subtree below it. The gate's delay is therefore a line
+of its own in the insertion budget (Timing below), and the lane's two
+trees are balanced through the gates, so that the lane clock window at the
+pins holds for gated and ungated registers alike.
+
 Resets
 ------
 

@@ -144,6 +144,7 @@ module hsd_lane #(
   hsd_lane_config u_config (
     .clk_core,
     .rst_core_n,
+    .scan_enable,
     .cfg_valid,
     .cfg_addr,
     .cfg_data,
@@ -239,6 +240,9 @@ module hsd_lane #(
 
   hsd_lane_capture u_capture (
     .clk_core,
+    .rst_core_n,
+    .scan_enable,
+    .bank_enable,
     .bank_data,
     .stack(capture_stack)
   );
@@ -246,6 +250,7 @@ module hsd_lane #(
   hsd_lane_edge u_edge (
     .clk_core,
     .rst_core_n,
+    .scan_enable,
     .edge_in_valid,
     .edge_in_addr,
     .edge_in_data,
@@ -257,6 +262,7 @@ module hsd_lane #(
   hsd_lane_window u_window (
     .clk_half,
     .rst_half_n,
+    .scan_enable,
     .phase_pair,
     .strip_active,
     .strip_first,

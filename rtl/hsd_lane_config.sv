@@ -2,6 +2,7 @@
 module hsd_lane_config (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_enable,
 
   input  logic        cfg_valid,
   input  logic [4:0]  cfg_addr,
@@ -37,17 +38,39 @@ module hsd_lane_config (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      for (int b = 0; b < 16; b++) begin
+  // Coefficients
+  // Each coefficient has a gate of its own, since a gate shared by a group would load every register of the group
+  // with the one coefficient written.
+  for (genvar b = 0; b < 16; b++) begin : g_band
+    logic dark_clk;
+    logic gain_clk;
+
+    hsd_clock_gate u_dark_gate (
+      .clk(clk_core),
+      .enable(write_valid & !write_addr[4] & (write_addr[3:0] == 4'(b))),
+      .test_enable(scan_enable),
+      .gated_clk(dark_clk)
+    );
+
+    hsd_clock_gate u_gain_gate (
+      .clk(clk_core),
+      .enable(write_valid & write_addr[4] & (write_addr[3:0] == 4'(b))),
+      .test_enable(scan_enable),
+      .gated_clk(gain_clk)
+    );
+
+    always_ff @(posedge dark_clk or negedge rst_core_n) begin
+      if (!rst_core_n)
         dark_table[b] <= 12'd0;
-        gain_table[b] <= 16'h0100;
-      end
-    end else if (write_valid) begin
-      if (write_addr[4])
-        gain_table[write_addr[3:0]] <= write_data;
       else
-        dark_table[write_addr[3:0]] <= write_data[11:0];
+        dark_table[b] <= write_data[11:0];
+    end
+
+    always_ff @(posedge gain_clk or negedge rst_core_n) begin
+      if (!rst_core_n)
+        gain_table[b] <= 16'h0100;
+      else
+        gain_table[b] <= write_data;
     end
   end
 

@@ -2,6 +2,7 @@
 module hsd_lane_edge (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         scan_enable,
 
   input  logic         edge_in_valid,
   input  logic [3:0]   edge_in_addr,
@@ -31,9 +32,23 @@ module hsd_lane_edge (
     word_data <= edge_in_data;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (word_valid)
-      ring[word_addr] <= word_data;
+  // Ring words, a gate each
+  for (genvar w = 0; w < 16; w++) begin : g_word
+    logic        word_clk;
+    logic [63:0] word;
+
+    hsd_clock_gate u_gate (
+      .clk(clk_core),
+      .enable(word_valid & (word_addr == 4'(w))),
+      .test_enable(scan_enable),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= word_data;
+    end
+
+    assign ring[w] = word;
   end
 
   always_comb begin

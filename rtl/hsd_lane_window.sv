@@ -7,6 +7,7 @@
 module hsd_lane_window (
   input  logic         clk_half,
   input  logic         rst_half_n,
+  input  logic         scan_enable,
 
   input  logic [2:0]   phase_pair,
   input  logic         strip_active,
@@ -30,6 +31,10 @@ module hsd_lane_window (
   logic [255:0] left_source;
   logic         load_upper;
   logic         load_lower;
+  logic         upper_left_clk;
+  logic         upper_right_clk;
+  logic         lower_left_clk;
+  logic         lower_right_clk;
 
   // Half phase, p / 2 during each clk_half cycle
   always_ff @(posedge clk_half or negedge rst_half_n) begin
@@ -39,7 +44,7 @@ module hsd_lane_window (
       half_phase <= phase_pair + 3'd1;
   end
 
-  // Load strobes, decoded a cycle ahead because they fan out to 1,024 flops
+  // Load strobes, decoded a cycle ahead because they enable the stacks' gates
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       load_upper <= 1'b0;
@@ -52,16 +57,49 @@ module hsd_lane_window (
 
   assign left_source = (column_zero & edge_west) ? ring_stack : capture_stack;
 
-  // Stacks
-  always_ff @(posedge clk_half) begin
-    if (load_upper) begin
-      upper_left <= column_zero ? left_source : upper_right;
-      upper_right <= capture_stack;
-    end
-    if (load_lower) begin
-      lower_left <= column_zero ? left_source : lower_right;
-      lower_right <= capture_stack;
-    end
+  // Stacks, a gate each
+  hsd_clock_gate u_upper_left_gate (
+    .clk(clk_half),
+    .enable(load_upper),
+    .test_enable(scan_enable),
+    .gated_clk(upper_left_clk)
+  );
+
+  hsd_clock_gate u_upper_right_gate (
+    .clk(clk_half),
+    .enable(load_upper),
+    .test_enable(scan_enable),
+    .gated_clk(upper_right_clk)
+  );
+
+  hsd_clock_gate u_lower_left_gate (
+    .clk(clk_half),
+    .enable(load_lower),
+    .test_enable(scan_enable),
+    .gated_clk(lower_left_clk)
+  );
+
+  hsd_clock_gate u_lower_right_gate (
+    .clk(clk_half),
+    .enable(load_lower),
+    .test_enable(scan_enable),
+    .gated_clk(lower_right_clk)
+  );
+
+  always_ff @(posedge upper_left_clk) begin
+    upper_left <= column_zero ? left_source : upper_right;
+  end
+
+  always_ff @(posedge upper_right_clk) begin
+    upper_right <= capture_stack;
+  end
+
+  always_ff @(posedge lower_left_clk) begin
+    lower_left <= column_zero ? left_source : lower_right;
+  end
+
+  always_ff @(posedge lower_right_clk) begin
+    lower_right <= capture_stack;
   end
 
   // Point under the window

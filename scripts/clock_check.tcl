@@ -45,6 +45,67 @@ foreach {clock limit} $insertion_limits {
   }
 }
 
+# Gated sinks
+# Every register behind a clock gate of either level, found from the gate's output through the buffers of its
+# subtree. The divider's three gates feed every register and are left out.
+proc gated_sinks { gate } {
+  set sinks {}
+  set queue [get_pins $gate/GCLK]
+  while { [llength $queue] } {
+    set queue [lassign $queue pin]
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -leaf -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if { [regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]] } {
+        lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        lappend sinks [get_full_name $load]
+      }
+    }
+  }
+  return $sinks
+}
+
+set gates [lsearch -all -inline -not [lmap cell [get_cells -hierarchical * -filter "ref_name == sg13g2_slgcp_1"] {
+  get_full_name $cell }] u_clocks*]
+if { [llength $gates] == 0 } {
+  error "no clock gate outside the divider"
+}
+set gated_count {}
+set gated_latest {}
+foreach gate [lsort -dictionary $gates] {
+  set count 0
+  set latest 0.0
+  set latest_clock ""
+  foreach sink [gated_sinks $gate] {
+    foreach clock [dict keys $latency] {
+      if { ![dict exists $latency $clock $sink] } {
+        continue
+      }
+      incr count
+      set time [dict get $latency $clock $sink]
+      if { $time > $latest } {
+        set latest $time
+        set latest_clock $clock
+      }
+      dict incr gated_count $clock
+      if { ![dict exists $gated_latest $clock] || $time > [lindex [dict get $gated_latest $clock] 0] } {
+        dict set gated_latest $clock [list $time $sink]
+      }
+    }
+  }
+  if { $count == 0 } {
+    error "clock gate $gate reaches no register"
+  }
+  puts [format "gate %s %s: %d sinks, %s insertion %.3f ns" $gate $corner $count $latest_clock $latest]
+}
+dict for {clock figure} $gated_latest {
+  lassign $figure latest pin
+  puts [format "gated %s %s: %d sinks, insertion %.3f ns at %s" $clock $corner [dict get $gated_count $clock] $latest $pin]
+  if { $latest > [dict get $insertion_limits $clock] } {
+    lappend failures [format "gated %s insertion %.3f ns over %.1f" $clock $latest [dict get $insertion_limits $clock]]
+  }
+}
+
 # Crossings
 # Every register that starts a path to a register of another ratio clock is found in the fan-in of that path's end, so
 # each pair of launch and capture registers is judged, not only the pair of the worst path. Ends at output ports count

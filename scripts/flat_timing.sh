@@ -77,7 +77,7 @@ for mode in $modes; do
     log=$work/${check}_${mode}_$corner.log
     HSD_MODE=$mode HSD_CORNER=$corner sta -no_init -no_splash -threads $threads -exit "$script" > "$log" 2>&1
     status=$?
-    grep -E "^(slack|edge|edges|clock|crossings) " "$log"
+    grep -E "^(slack|edge|edges|merge|clock|gated|crossings) " "$log"
     result=$(sed -n 's/^result //p' "$log")
     over=$(sed -n 's/^over [^:]*: //p' "$log")
     if [ -n "$over" ]; then

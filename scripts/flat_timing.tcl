@@ -40,6 +40,20 @@ set edge_pins [get_pins [lmap lane $lanes { string cat $lane/* }]]
 report_checks -path_delay max -through $edge_pins -format full_clock_expanded
 report_checks -path_delay min -through $edge_pins -format full_clock_expanded
 
+# Lane result to merge
+# The one-cycle path from each lane's result register into the merge, which moves with the lane's register latency
+foreach lane $lanes {
+  foreach {side check} {max setup min hold} {
+    set path_end [lindex [find_timing_paths -path_delay $side -through [get_pins $lane/res_*] -sort_by_slack] 0]
+    if { $path_end eq "" } {
+      error "no path leaves $lane/res_*"
+    }
+    set path [$path_end path]
+    puts [format "merge %s %s %s %s: %+.3f ns from %s to %s" $mode $corner $lane $check \
+      [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]]
+  }
+}
+
 # Result
 puts [format "slack %s %s: setup WNS %+.3f TNS %.3f, hold WNS %+.3f TNS %.3f ns" $mode $corner {*}$slacks]
 puts [format "edges %s %s: worst %s %+.3f ns from %s to %s, worst %s %+.3f ns from %s to %s" $mode $corner {*}$edges]

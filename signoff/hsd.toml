@@ -84,3 +84,8 @@ plusargs = ["+test=reset_minimum", "+test=reset_transfer",
   "+test=random_core_first +verilator+rand+reset+2 +verilator+seed+21",
   "+test=random_ahb_first +verilator+rand+reset+2 +verilator+seed+22",
   "+test=random_both +verilator+rand+reset+2 +verilator+seed+23"]
+
+# Release 1.2: power on the workload at most 70% of release 1.1's (doc/plan.rst, Clock gating)
+[[goal]]
+figure = "power_mw"
+max = 114

@@ -94,3 +94,8 @@ reason = "lockup latch at the end of scan chain 1, which the top joins to chain 
 scheme = "static"
 from = ["edge_west", "test_mode"]
 reason = "edge_west is tied per lane in the top, and test_mode is held for a whole test; neither changes while the lane runs"
+
+# Release 1.2: power on the workload at most 70% of release 1.1's (doc/plan.rst, Clock gating)
+[[goal]]
+figure = "power_mw"
+max = 26.5

@@ -1,17 +1,21 @@
 # Scan chains stitched by location after global placement
 
-# The driving port or instance of a net, seen through buffers
-proc net_source { net } {
+# The driving port or instance of a net, seen through buffers, and through the clock gates that are not in roots
+proc net_source { net {roots {}} } {
   while { 1 } {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
       return [[lindex [$net getBTerms] 0] getName]
     }
     set inst [$driver getInst]
-    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_buf_* $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { $master eq "sg13g2_slgcp_1" && [lsearch -exact $roots [$inst getName]] < 0 } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
       return [$inst getName]
     }
-    set net [[$inst findITerm A] getNet]
   }
 }
 
@@ -52,7 +56,8 @@ set dbu [$block getDbUnitsPerMicron]
 set level [$block getName]
 
 # Chains of each clock tree
-# A key is the port or clock gate that drives the flops' clock before the tree is built.
+# A key is the port or divider gate that drives the flops' clock before the tree is built. The gates of register
+# groups below it belong to its tree.
 if { $level eq "hsd_lane" } {
   set tree_chains {clk_core {0 1} clk_half {2 3}}
 } elseif { $level eq "hsd" } {
@@ -62,14 +67,16 @@ if { $level eq "hsd_lane" } {
 }
 
 # Scan flops by clock tree
-# scan.tcl tied every SCE to scan_enable, so the spare flops, whose SCE is tied low, stay out.
+# scan.tcl tied every SCE to scan_enable, so the spare flops, whose SCE is tied low, stay out. The clock gates' SCE
+# is scan_enable too, but they have no scan data input.
 set tree_flops [dict create]
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SCE]
-  if { $enable eq "NULL" || [$enable getNet] eq "NULL" || [net_source [$enable getNet]] ne "scan_enable" } {
+  if { $enable eq "NULL" || [$inst findITerm SCD] eq "NULL" || [$enable getNet] eq "NULL"
+       || [net_source [$enable getNet]] ne "scan_enable" } {
     continue
   }
-  set tree [net_source [[$inst findITerm CLK] getNet]]
+  set tree [net_source [[$inst findITerm CLK] getNet] [dict keys $tree_chains]]
   if { ![dict exists $tree_chains $tree] } {
     utl::error FLW 921 "[$inst getName] is clocked from $tree, which has no scan chain"
   }

@@ -173,7 +173,13 @@ foreach {clock gate} {clk_core u_clocks.u_gate_core.u_cell clk_half u_clocks.u_g
 }
 
 # Tree builder on the local roots and hclk only
+# A register group's gate hangs on a local root or on hclk, and its own net gets a tree only when listed.
 lappend local_nets [[[$block findBTerm hclk] getNet] getName]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_clocks.* [$inst getName]] } {
+    lappend local_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets $local_nets]

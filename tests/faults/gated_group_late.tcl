@@ -1,0 +1,7 @@
+# deliberate test bug: one gated group of lane 2 takes its clock 2 ns late, as if its gate sat far from the group
+set gates [lsort -dictionary [lsearch -all -inline [lmap cell [get_cells -hierarchical * -filter "ref_name == sg13g2_slgcp_1"] {
+  get_full_name $cell }] u_lane2/*]]
+set driver [sta::find_pin [lindex $gates 0]/GCLK]
+foreach load [get_pins -of_objects [get_nets -of_objects $driver] -leaf -filter "direction == input"] {
+  set_assigned_delay -net -from $driver -to $load 2.0
+}
