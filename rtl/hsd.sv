@@ -148,6 +148,7 @@ module hsd (
     .hclk(hclk),
     .hresetn(hresetn),
     .link_hclk_rst_n(link_hclk_rst_n),
+    .scan_enable(scan_enable),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
@@ -185,6 +186,7 @@ module hsd (
     .clk_qtr(clk_qtr),
     .rst_qtr_n(rst_qtr_n),
     .link_qtr_rst_n(link_qtr_rst_n),
+    .scan_enable(scan_enable),
     .ctrl_enable(ctrl_enable),
     .cal_select(cal_select),
     .frame_blocks(frame_blocks),
@@ -466,6 +468,7 @@ module hsd (
   hsd_out_fifo u_out_fifo (
     .clk_qtr(clk_qtr),
     .rst_qtr_n(rst_qtr_n),
+    .scan_enable(scan_enable),
     .write(word_valid & qtr_enable),
     .wdata(word),
     .overflow_event(overflow_event),

@@ -2,11 +2,13 @@
 // Registers of this domain answer with no wait state. Coefficient writes and
 // calibration accesses are handed to the bridge and hold the data phase with
 // hreadyout low until the far side has answered, or end with ERROR when the
-// far side is in reset.
+// far side is in reset. Every register of the map has a clock gate that
+// opens for a write to its own address, since only word writes are served.
 module hsd_ahb (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        link_hclk_rst_n,
+  input  logic        scan_enable,
 
   input  logic        hsel,
   input  logic [12:0] haddr,
@@ -68,6 +70,16 @@ module hsd_ahb (
   logic        reg_write;
   logic        coef_access;
   logic        reg_write_pending;
+  logic        ctrl_write;
+  logic        irq_mask_write;
+  logic        frame_write;
+  logic        index_write;
+  logic        peak_min_write;
+  logic        ctrl_clk;
+  logic        irq_mask_clk;
+  logic        frame_clk;
+  logic        index_clk;
+  logic        peak_min_clk;
   logic [3:0]  status;
   logic [3:0]  status_clear;
   logic [3:0]  irq_mask;
@@ -81,7 +93,7 @@ module hsd_ahb (
 
   // A CTRL write in the data phase that ends here decides whether the
   // calibration table is reachable, so the check looks at its new value.
-  assign enable_next = (reg_write_pending && access_addr == AddrCtrl) ? hwdata[0] : ctrl_enable;
+  assign enable_next = ctrl_write ? hwdata[0] : ctrl_enable;
 
   assign refused = ~word | (coef_space & decoder_reset) | (cal_space & (enable_next | decoder_reset));
   assign crosses = (coef_space & hwrite) | cal_space;
@@ -138,31 +150,95 @@ module hsd_ahb (
   assign coef_request = (state == Wait) & coef_access;
   assign cal_request = (state == Wait) & ~coef_access;
 
-  // Registers
-  always_ff @(posedge hclk or negedge link_hclk_rst_n) begin
+  // Register write decode
+  assign ctrl_write = reg_write_pending & (access_addr == AddrCtrl);
+  assign irq_mask_write = reg_write_pending & (access_addr == AddrIrqMask);
+  assign frame_write = reg_write_pending & (access_addr == AddrFrame);
+  assign index_write = reg_write_pending & (access_addr == AddrIndex);
+  assign peak_min_write = reg_write_pending & (access_addr == AddrPeakMin);
+
+  hsd_clock_gate u_gate_ctrl (
+    .clk(hclk),
+    .enable(ctrl_write),
+    .test_enable(scan_enable),
+    .gated_clk(ctrl_clk)
+  );
+
+  hsd_clock_gate u_gate_irq_mask (
+    .clk(hclk),
+    .enable(irq_mask_write),
+    .test_enable(scan_enable),
+    .gated_clk(irq_mask_clk)
+  );
+
+  hsd_clock_gate u_gate_frame (
+    .clk(hclk),
+    .enable(frame_write),
+    .test_enable(scan_enable),
+    .gated_clk(frame_clk)
+  );
+
+  hsd_clock_gate u_gate_index (
+    .clk(hclk),
+    .enable(index_write),
+    .test_enable(scan_enable),
+    .gated_clk(index_clk)
+  );
+
+  hsd_clock_gate u_gate_peak_min (
+    .clk(hclk),
+    .enable(peak_min_write),
+    .test_enable(scan_enable),
+    .gated_clk(peak_min_clk)
+  );
+
+  // CTRL
+  always_ff @(posedge ctrl_clk or negedge link_hclk_rst_n) begin
     if (!link_hclk_rst_n) begin
       ctrl_enable <= 1'b0;
     end else begin
-      ctrl_enable <= enable_next;
+      ctrl_enable <= hwdata[0];
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  always_ff @(posedge ctrl_clk or negedge hresetn) begin
     if (!hresetn) begin
       cal_select <= 1'b0;
+    end else begin
+      cal_select <= hwdata[1];
+    end
+  end
+
+  // IRQ_MASK, FRAME, INDEX and PEAK_MIN
+  always_ff @(posedge irq_mask_clk or negedge hresetn) begin
+    if (!hresetn) begin
       irq_mask <= 4'd0;
+    end else begin
+      irq_mask <= hwdata[3:0];
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge hresetn) begin
+    if (!hresetn) begin
       frame_blocks <= 7'd96;
+    end else begin
+      frame_blocks <= hwdata[6:0];
+    end
+  end
+
+  always_ff @(posedge index_clk or negedge hresetn) begin
+    if (!hresetn) begin
       index <= 16'h1000;
+    end else begin
+      index <= hwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge peak_min_clk or negedge hresetn) begin
+    if (!hresetn) begin
       peak_min <= 16'd0;
-    end else if (reg_write_pending) begin
-      case (access_addr)
-        AddrCtrl: cal_select <= hwdata[1];
-        AddrIrqMask: irq_mask <= hwdata[3:0];
-        AddrFrame: frame_blocks <= hwdata[6:0];
-        AddrIndex: index <= hwdata[15:0];
-        AddrPeakMin: peak_min <= hwdata[15:0];
-        default: ;
-      endcase
+    end else begin
+      peak_min <= hwdata[15:0];
     end
   end
 

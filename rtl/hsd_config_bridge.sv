@@ -4,7 +4,8 @@
 // and data held in hclk registers while the request is high. Status events
 // return as toggles. ENABLE crosses into clk_core as a level that also takes
 // the frame settings into the decoder on its rising edge, and clk_qtr
-// follows the clk_core copy.
+// follows the clk_core copy. Every hold register sits behind a clock gate
+// that opens only for its own load.
 module hsd_config_bridge (
   input  logic             hclk,
   input  logic             link_hclk_rst_n,
@@ -15,6 +16,7 @@ module hsd_config_bridge (
   input  logic             clk_qtr,
   input  logic             rst_qtr_n,
   input  logic             link_qtr_rst_n,
+  input  logic             scan_enable,
 
   input  logic             ctrl_enable,
   input  logic             cal_select,
@@ -59,6 +61,8 @@ module hsd_config_bridge (
   logic        hold_select;
   logic        coef_start;
   logic        cal_start;
+  logic        hold_clk;
+  logic        read_clk;
   logic        coef_req;
   logic        cal_req;
   logic        coef_ack_seen;
@@ -70,6 +74,9 @@ module hsd_config_bridge (
 
   logic        core_enable_seen;
   logic        core_enable_next;
+  logic        core_start;
+  logic        settings_clk;
+  logic        cfg_clk;
   logic [1:0]  stopped_periods;
   logic        drained;
   logic        coef_req_seen;
@@ -84,6 +91,9 @@ module hsd_config_bridge (
   logic        cal_ack;
   logic        cal_capture;
   logic        cal_serve;
+  logic        qtr_index_clk;
+  logic        access_clk;
+  logic        capture_clk;
   logic        cal_select_qtr;
   logic [31:0] cal_rdata_qtr;
   logic        tag_toggle;
@@ -97,13 +107,18 @@ module hsd_config_bridge (
   assign coef_start = coef_request & ~coef_req & ~coef_ack_seen;
   assign cal_start = cal_request & ~cal_req & ~cal_ack_seen;
 
-  always_ff @(posedge hclk) begin
-    if (coef_start || cal_start) begin
-      hold_addr <= access_addr;
-      hold_data <= access_wdata;
-      hold_write <= access_write;
-      hold_select <= cal_select;
-    end
+  hsd_clock_gate u_gate_hold (
+    .clk(hclk),
+    .enable(coef_start | cal_start),
+    .test_enable(scan_enable),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_addr <= access_addr;
+    hold_data <= access_wdata;
+    hold_write <= access_write;
+    hold_select <= cal_select;
   end
 
   always_ff @(posedge hclk or negedge link_hclk_rst_n) begin
@@ -128,10 +143,15 @@ module hsd_config_bridge (
   assign cal_done = cal_req & cal_ack_seen;
 
   // The qtr side holds its read data while its acknowledge is high.
-  always_ff @(posedge hclk) begin
-    if (cal_done) begin
-      cal_rdata <= cal_rdata_qtr;
-    end
+  hsd_clock_gate u_gate_read (
+    .clk(hclk),
+    .enable(cal_done),
+    .test_enable(scan_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    cal_rdata <= cal_rdata_qtr;
   end
 
   hsd_sync u_sync_coef_ack (
@@ -200,13 +220,12 @@ module hsd_config_bridge (
   // later, and a short ENABLE low must still drop it.
   assign drained = (stopped_periods == 2'd2) & (p == 4'd15);
   assign core_enable_next = core_enable_seen & (core_enable | drained);
+  assign core_start = core_enable_next & ~core_enable;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       core_enable <= 1'b0;
       stopped_periods <= 2'd0;
-      core_blocks <= 7'd96;
-      core_peak_min <= 16'd0;
     end else begin
       core_enable <= core_enable_next;
       if (core_enable) begin
@@ -214,10 +233,23 @@ module hsd_config_bridge (
       end else if (p == 4'd15 && stopped_periods != 2'd2) begin
         stopped_periods <= stopped_periods + 2'd1;
       end
-      if (core_enable_next && !core_enable) begin
-        core_blocks <= frame_blocks;
-        core_peak_min <= peak_min;
-      end
+    end
+  end
+
+  hsd_clock_gate u_gate_settings (
+    .clk(clk_core),
+    .enable(core_start),
+    .test_enable(scan_enable),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_blocks <= 7'd96;
+      core_peak_min <= 16'd0;
+    end else begin
+      core_blocks <= frame_blocks;
+      core_peak_min <= peak_min;
     end
   end
 
@@ -237,16 +269,27 @@ module hsd_config_bridge (
       core_alive <= 1'b0;
       coef_ack <= 1'b0;
       cfg_valid <= 4'd0;
-      cfg_addr <= 5'd0;
-      cfg_data <= 16'd0;
     end else begin
       core_alive <= 1'b1;
       coef_ack <= coef_req_seen;
       cfg_valid <= coef_take ? 4'b0001 << coef_lane : 4'd0;
-      if (coef_take) begin
-        cfg_addr <= hold_addr[4:0];
-        cfg_data <= hold_data[15:0];
-      end
+    end
+  end
+
+  hsd_clock_gate u_gate_cfg (
+    .clk(clk_core),
+    .enable(coef_take),
+    .test_enable(scan_enable),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge link_core_rst_n) begin
+    if (!link_core_rst_n) begin
+      cfg_addr <= 5'd0;
+      cfg_data <= 16'd0;
+    end else begin
+      cfg_addr <= hold_addr[4:0];
+      cfg_data <= hold_data[15:0];
     end
   end
 
@@ -278,12 +321,23 @@ module hsd_config_bridge (
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       qtr_enable <= 1'b0;
-      qtr_index <= 16'h1000;
     end else begin
       qtr_enable <= core_enable;
-      if (core_enable && !qtr_enable) begin
-        qtr_index <= index;
-      end
+    end
+  end
+
+  hsd_clock_gate u_gate_qtr_index (
+    .clk(clk_qtr),
+    .enable(core_enable & ~qtr_enable),
+    .test_enable(scan_enable),
+    .gated_clk(qtr_index_clk)
+  );
+
+  always_ff @(posedge qtr_index_clk or negedge rst_qtr_n) begin
+    if (!rst_qtr_n) begin
+      qtr_index <= 16'h1000;
+    end else begin
+      qtr_index <= index;
     end
   end
 
@@ -313,16 +367,29 @@ module hsd_config_bridge (
     end
   end
 
-  always_ff @(posedge clk_qtr) begin
-    if (cal_serve) begin
-      cal_write <= hold_write;
-      cal_addr <= hold_addr[9:0];
-      cal_wdata <= hold_data;
-      cal_select_qtr <= hold_select;
-    end
-    if (cal_capture) begin
-      cal_rdata_qtr <= cal_select_qtr ? cal_rdata1 : cal_rdata0;
-    end
+  hsd_clock_gate u_gate_access (
+    .clk(clk_qtr),
+    .enable(cal_serve),
+    .test_enable(scan_enable),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    cal_write <= hold_write;
+    cal_addr <= hold_addr[9:0];
+    cal_wdata <= hold_data;
+    cal_select_qtr <= hold_select;
+  end
+
+  hsd_clock_gate u_gate_capture (
+    .clk(clk_qtr),
+    .enable(cal_capture),
+    .test_enable(scan_enable),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    cal_rdata_qtr <= cal_select_qtr ? cal_rdata1 : cal_rdata0;
   end
 
   // clk_qtr end: status toggles

@@ -1,10 +1,12 @@
 // Output FIFO of 16 words, written on clk_qtr and read on clk_half.
 // Both clocks come from one divider, so each side reads the other's pointer
 // directly under a single-cycle check. A write into a full FIFO is dropped
-// and reported.
+// and reported. Each entry has a clock gate of its own that opens only for
+// the edge that writes it.
 module hsd_out_fifo (
   input  logic        clk_qtr,
   input  logic        rst_qtr_n,
+  input  logic        scan_enable,
   input  logic        write,
   input  logic [63:0] wdata,
   output logic        overflow_event,
@@ -20,26 +22,41 @@ module hsd_out_fifo (
   logic [4:0]  write_ptr;
   logic [4:0]  read_ptr;
   logic        full;
+  logic        push;
 
   // Write side
   assign full = (write_ptr[4] != read_ptr[4]) & (write_ptr[3:0] == read_ptr[3:0]);
+  assign push = write & ~full;
 
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       write_ptr <= 5'd0;
       overflow_event <= 1'b0;
     end else begin
-      if (write && !full) begin
+      if (push) begin
         write_ptr <= write_ptr + 5'd1;
       end
       overflow_event <= write & full;
     end
   end
 
-  always_ff @(posedge clk_qtr) begin
-    if (write && !full) begin
-      storage[write_ptr[3:0]] <= wdata;
+  // Entries
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] entry_word;
+
+    hsd_clock_gate u_gate (
+      .clk(clk_qtr),
+      .enable(push && write_ptr[3:0] == 4'(entry)),
+      .test_enable(scan_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= wdata;
     end
+
+    assign storage[entry] = entry_word;
   end
 
   // Read side
