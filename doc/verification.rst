@@ -277,6 +277,106 @@ would need the same ``[[extra_bench]]`` table, and any Icarus run of this
 bench. No simulation here models a synchronizer that resolves late, except
 the fault above.
 
+Register tests
+--------------
+
+Release 1.2 clocks most registers through gates. A gate that also opens
+for another register's load writes the bus data into every register behind
+it that has lost its multiplexer.
+The register testbench ``tb/hsd_registers_tb.sv`` (top
+``hsd_registers_tb``) writes a distinct value into every register that
+software can reach and checks that each one holds its own. It was written
+from :doc:`interface` and the model, drives only the ports of ``hsd`` like
+``tb/hsd_tb.sv``, and reads the same case files. Its one run takes these
+steps without a reset between them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - step
+     - what is written and checked
+   * - AHB registers
+     - After the reset values, two passes write ``ID``, ``CTRL``,
+       ``STATUS``, ``IRQ_MASK``, ``FRAME``, ``INDEX`` and ``PEAK_MIN`` one
+       at a time, in opposite orders, each with its own word and with ones
+       and zeros above the fields. All seven are read back after every
+       write, so a register that takes another one's write fails in either
+       order. Together the two words set and clear every field bit.
+   * - byte lanes
+     - The slave serves word transfers only, so no register has byte lanes
+       of its own. A byte write to each byte lane and a halfword write to
+       each half of every register must answer ERROR, and all seven
+       registers are read back after each register's six writes.
+   * - calibration
+     - 14 words through the bridge's hold registers, at addresses 0 and
+       1023, ``0x155`` and ``0x2AA`` and each single address bit, read back
+       from both macros. Byte and halfword writes answer ERROR. The entries
+       of the next two frames are then loaded.
+   * - coefficients
+     - Each of the 128 ``DARK`` and ``GAIN`` registers gets a value that no
+       other coefficient has. They are write-only and read as zero, so each
+       is read once for that, with four byte writes and two halfword writes
+       that must answer ERROR. Their values are checked by their effect: the
+       frame of the coefficient scene must give the model's 2,048 words.
+   * - seams
+     - The frames of bench run ``seams`` with its tap skews: configuration A,
+       loaded in descending address order, with units 6 and 7, then
+       configurations F and G, loaded in random order, with the full-scale
+       frames of 3 and 4 blocks. Every word is compared with the model,
+       ``out_ready`` stalls within the guarantee, and ``irq`` must stay low.
+       All seven registers are read back at the end.
+
+The coefficient scene (``tests/cases/coefficient_scene_*.hex``, written by
+``model/gen_coefficient_scene.py``) is what makes the write-only
+coefficients visible. Its generator sets each coefficient in the model to
+each of the other 63 values of its kind and to one step above and below,
+and it stops unless every such change alters a result word. A coefficient
+that took another register's value, or lost its write, therefore fails the
+run. A register that also takes the write of another address shows only
+if that write comes after its own. The scene's set is written in
+ascending address order, so that case is covered for every higher address.
+Set A follows in descending order for the ``seams`` frames, which show the
+other direction wherever two values of set A differ and reach the results,
+and the generator does not check that.
+
+``scripts/registers_check.sh`` builds the testbench with Verilator and runs
+it three times, from zeros, from a random start and from all ones, on the
+RTL or, given the final netlists of the top and the lane, on those with
+cell models taken from the Liberty functions. The run covers 1.27 ms of
+simulated time. On the RTL a run takes 0.8 s, and on the final netlists of
+release 1.1 10 s, after a build of about 4 minutes. CI runs it on the RTL
+and ``make signoff`` on the final netlists. ``signoff/hsd.toml`` and
+``signoff/hsd_lane.toml`` name it in an ``[[extra_bench]]`` table as run
+``registers_seams``, so that coverage and mutants count it at both levels.
+``gatesim`` takes no extra bench, which is why the script runs the
+netlists. With the run added at the top level, coverage stays at 99.72% of
+lines and 97.81% of branches, and 29 of 30 mutants over all modules and 20
+of 20 in control logic are caught, with the same survivor as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - design
+     - result
+   * - the RTL of release 1.1
+     - pass from all three starts, 20,480 words compared, 240 of them at
+       the lane seams
+   * - the final netlists of release 1.1
+     - pass from all three starts
+   * - a ``DARK`` write loads all 16 darks of its lane
+       (``hsd_lane_config``)
+     - fails at the coefficient scene, from its first word (point row 0,
+       column 0)
+   * - an ``INDEX`` write also loads ``PEAK_MIN`` (``hsd_ahb``)
+     - fails at the read-back after the ``INDEX`` write of the first pass
+   * - an edge ring word written into all four words of its slot
+       (``hsd_lane_edge``)
+     - fails at the coefficient scene, at point columns 128, 256 and 384
+
+The faults were patches on a copy of the RTL and are not in the repository.
+
 Own checks
 ----------
 
@@ -296,6 +396,13 @@ Own checks
        argument
      - ``tests/faults/qtr_enable_late.patch`` (DR8), and the design with an
        asynchronous clear of ``p`` (DR10)
+   * - ``scripts/registers_check.sh``
+     - register testbench ``tb/hsd_registers_tb.sv`` (see Register tests)
+       from three starts, on the RTL, or on the final netlists given as
+       arguments
+     - ``DARK`` writes that load every dark of the lane, an ``INDEX`` write
+       that also loads ``PEAK_MIN``, an edge ring word written into its
+       whole slot
    * - ``scripts/xprop_check.sh``
      - four-state Icarus run: no control output (``out_valid``,
        ``hreadyout``, ``hresp``, ``irq``, ``out_clk``) is X or Z after reset,
@@ -341,7 +448,8 @@ Own checks
 
 ``make signoff`` runs the signoff command on both levels, then these checks
 on the final databases, the scan shift on both final netlists, the phase
-check on the final netlists and the four-state check, and then each
+check and the register testbench on the final netlists and the four-state
+check, and then each
 deliberate fault of the final-layout checks.
 
 Mutants and coverage

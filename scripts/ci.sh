@@ -48,6 +48,7 @@ step hsd_function signoff_only "$out/hsd_function.txt" signoff/hsd.toml --only l
 step hsd_lane_function signoff_only "$out/hsd_lane_function.txt" signoff/hsd_lane.toml --only lock,design,bench -j "$jobs" --out "$out/signoff_hsd_lane"
 step phase scripts/phase_check.sh -w "$out/phase"
 step phase_catches_late_qtr bash -c "! scripts/phase_check.sh -w $out/phase_fault -p tests/faults/qtr_enable_late.patch > $out/phase_fault.txt 2>&1 && grep '^PHASE FAIL' $out/phase_fault.txt"
+step registers scripts/registers_check.sh -j 3 -w "$out/registers"
 step xprop scripts/xprop_check.sh -w "$out/xprop"
 step xprop_catches_unreset bash -c "! scripts/xprop_check.sh -w $out/xprop_fault -p tests/faults/out_valid_no_reset.patch > $out/xprop_fault.txt 2>&1 && grep '^XPROP FAIL' $out/xprop_fault.txt"
 

@@ -47,6 +47,7 @@ step utilization openroad -no_init -no_splash -python -exit scripts/utilization.
 step scan_hsd_lane scripts/scan_check.sh -w "$out/scan_hsd_lane" "$lane/scan_chains.txt" "$lane/6_final.odb"
 step scan_hsd scripts/scan_check.sh -w "$out/scan_hsd" "$top/scan_chains.txt" "$top/6_final.odb" "$lane/6_final.odb"
 step phase_netlist scripts/phase_check.sh -w "$out/phase" "$top/6_final.v" "$lane/6_final.v"
+step registers_netlist scripts/registers_check.sh -w "$out/registers" "$top/6_final.v" "$lane/6_final.v"
 step xprop scripts/xprop_check.sh -w "$out/xprop"
 
 [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"

@@ -84,3 +84,11 @@ plusargs = ["+test=reset_minimum", "+test=reset_transfer",
   "+test=random_core_first +verilator+rand+reset+2 +verilator+seed+21",
   "+test=random_ahb_first +verilator+rand+reset+2 +verilator+seed+22",
   "+test=random_both +verilator+rand+reset+2 +verilator+seed+23"]
+
+# Register run for the clock gates (doc/verification.rst, Register tests): a distinct word in every AHB register and
+# coefficient, each read back or shown by the results of a frame, then the seams frames. scripts/registers_check.sh
+# runs it on the final netlists, since gatesim takes no extra bench.
+[[extra_bench]]
+top = "hsd_registers_tb"
+files = ["tb/hsd_registers_tb.sv"]
+plusargs = { registers_seams = "" }

@@ -94,3 +94,11 @@ reason = "lockup latch at the end of scan chain 1, which the top joins to chain 
 scheme = "static"
 from = ["edge_west", "test_mode"]
 reason = "edge_west is tied per lane in the top, and test_mode is held for a whole test; neither changes while the lane runs"
+
+# The register run of the top (doc/verification.rst, Register tests), with the lane's mutants in all four lanes
+[[extra_bench]]
+top = "hsd_registers_tb"
+files = ["rtl/hsd_ahb.sv", "rtl/hsd_calib.sv", "rtl/hsd_clock_gate.sv", "rtl/hsd_clocks.sv", "rtl/hsd_config_bridge.sv",
+  "rtl/hsd_merge.sv", "rtl/hsd_out.sv", "rtl/hsd_out_fifo.sv", "rtl/hsd_sequencer.sv", "rtl/hsd_sram_1024x32.sv",
+  "rtl/hsd_thickness.sv", "rtl/hsd.sv", "tb/hsd_registers_tb.sv"]
+plusargs = { registers_seams = "" }
