@@ -89,3 +89,11 @@ plusargs = ["+test=reset_minimum", "+test=reset_transfer",
 [[goal]]
 figure = "power_mw"
 max = 114
+
+# Register run for the clock gates (doc/verification.rst, Register tests): a distinct word in every AHB register and
+# coefficient, each read back or shown by the results of a frame, then the seams frames. scripts/registers_check.sh
+# runs it on the final netlists, since gatesim takes no extra bench.
+[[extra_bench]]
+top = "hsd_registers_tb"
+files = ["tb/hsd_registers_tb.sv"]
+plusargs = { registers_seams = "" }
