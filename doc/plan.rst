@@ -394,7 +394,7 @@ that are written by the same load, and its enable is the load condition
 that the RTL decoded before, so the recirculating multiplexer in front of
 each gated register goes. A register whose gate could open for another
 register's load would keep its multiplexer; the groups below are chosen so
-that none does. If several registers shared one gate, each write would
+that none needs to. If several registers shared one gate, each write would
 load all of them with the one value on their D pins: sixteen dark
 coefficients written one after the other would all end up holding the
 last.
@@ -434,7 +434,66 @@ last.
      - the bank was accessed at the previous edge (a register of the bank
        enable)
 
-A lane has 56 gates over 2,752 of its 3,643 flops. The capture registers
+.. list-table:: Gate groups of the top
+   :header-rows: 1
+
+   * - group
+     - clock
+     - gates
+     - flops a gate
+     - enable
+   * - each output FIFO entry
+     - ``clk_qtr``
+     - 16
+     - 64
+     - a word is written, the FIFO is not full and the write pointer
+       selects the entry
+   * - each AHB register (``CTRL``, ``IRQ_MASK``, ``FRAME``, ``INDEX``,
+       ``PEAK_MIN``)
+     - ``hclk``
+     - 5
+     - 2 to 16
+     - the registered write of the data phase to that address
+   * - the bridge's hold registers
+     - ``hclk``
+     - 1
+     - 44
+     - a coefficient or calibration transfer starts
+   * - the bridge's read data
+     - ``hclk``
+     - 1
+     - 32
+     - a calibration read completes
+   * - the bridge's frame settings
+     - ``clk_core``
+     - 1
+     - 23
+     - the synchronized enable rises
+   * - the bridge's configuration word
+     - ``clk_core``
+     - 1
+     - 21
+     - a coefficient request is taken
+   * - the bridge's index copy
+     - ``clk_qtr``
+     - 1
+     - 16
+     - the decoder's enable reaches ``clk_qtr``
+   * - the bridge's calibration access and its read data
+     - ``clk_qtr``
+     - 2
+     - 44 and 32
+     - a calibration access is served, its data captured
+
+The AHB slave serves only word writes (``doc/interface.rst``), so a
+register has no byte lanes and one gate. ``STATUS`` stays ungated: it
+takes events in any cycle and is cleared by a write of ones. So do the
+address-phase registers, whose load is decoded straight from the bus
+ports, and the pointers, states and handshake flags, which load in almost
+every cycle or are only a few bits wide.
+
+A lane has 56 gates over 2,752 of its 3,643 flops, and the top 28 over
+1,281 of its 1,360 flops in the FIFO, the AHB slave and the bridge. The capture registers
 used to load in every cycle. A bank's output changes only at the edge of an
 access, so loading them only in the cycle after one keeps exactly the
 values that the window reads. The edge ring has no pointers or tags of its

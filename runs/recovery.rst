@@ -120,3 +120,81 @@ those flops and of the tree below each gate, and the enable logic in front
 of every gated flop. A buffer list for the tree builder removes most of the
 rest of the tree's power. Shared tie cells and the causes of the hold and
 repair cells are in :doc:`flow_cells`.
+
+Tree buffers, judged on placements
+----------------------------------
+
+We built the lane's trees on placed databases outside the flow, with the
+flow's tree settings (clusters of eight, 100 um between buffers), and read
+the tree's power with the tool's default activities and the latency of
+every register from placement estimates. Default activities give every
+clock net its full toggle rate, gated or not, so these figures compare
+trees and say nothing of the gates' saving.
+
+On lane run 9's placement (release 1.1, no gates, typical corner) the
+stock choice puts ``sg13g2_buf_16`` everywhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer list
+     - tree cells
+     - tree power
+     - worst setup pair, ``clk_core`` / ``clk_half``
+   * - none (stock)
+     - 915 ``buf_16`` and others, 1,229 in all
+     - 19.0 mW
+     - 0.29 / 0.22 ns
+   * - ``buf_4 buf_8``, root ``buf_16``
+     - 934 ``buf_8``, 1,229 in all
+     - 11.8 mW
+     - 0.23 / 0.24 ns
+   * - ``buf_2 buf_4``
+     - 878 ``buf_4``, 1,229 in all
+     - 7.8 mW
+     - 0.31 / 0.32 ns
+
+``buf_4`` leaves made every register about 0.35 ns later at the typical
+corner, and more at the slow one, out of the lane's 2.4 ns insertion
+budget, so we went no further than ``buf_8``. On the first placement
+of lane run 11 (the gated RTL, slow corner, outline still derived from
+the smaller netlist and so 45 um lower than release 1.1's) the gates'
+56 subtrees raise the tree to 1,672 cells. Latencies are in ns, min /
+mean / max:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer list
+     - tree power
+     - ``clk_core`` gated (1,728)
+     - ``clk_core`` ungated (514)
+     - ``clk_half`` gated (1,024)
+     - ``clk_half`` ungated (437)
+   * - none (stock)
+     - 6.95 mW
+     - 1.87 / 1.96 / 2.16
+     - 1.93 / 2.05 / 2.12
+     - 1.66 / 1.81 / 1.88
+     - 1.59 / 1.72 / 1.74
+   * - ``buf_4 buf_8``, root ``buf_16``
+     - 4.87 mW
+     - 1.94 / 2.04 / 2.27
+     - 1.97 / 2.12 / 2.20
+     - 1.59 / 1.80 / 1.88
+     - 1.67 / 1.80 / 1.81
+   * - ``buf_4 buf_8``
+     - 4.17 mW
+     - 1.84 / 1.98 / 2.17
+     - 1.87 / 2.01 / 2.09
+     - 1.65 / 1.85 / 1.92
+     - 1.57 / 1.71 / 1.74
+
+The tree builder balances each gated subtree against the ungated leaves of
+its clock well enough: the gated and ungated means of a clock lie within
+0.15 ns, and each clock's spread stays near 0.35 ns against the 0.7 ns
+limit. The last list has the lowest power at the same latency, and the
+flow takes it (``CTS_BUF_LIST`` in ``flow/hsd_lane/config.mk``). The
+subtrees are large for their size, about 19 buffers for each of the 56
+gates, because a ring word's or a stack's flops lie along the whole bank
+row. They toggle only when their gate opens.

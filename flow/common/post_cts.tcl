@@ -3,8 +3,8 @@
 # repair; repairing against the pre-tree delays fills every input with hold buffers.
 #
 # Optional, for a block that sets them:
-#   HSD_BALANCE             "LATE EARLY": delay buffers in front of the tree root of EARLY until its registers' mean
-#                           arrival reaches that of LATE (slow corner, placement estimates)
+#   HSD_BALANCE             "LATE EARLY": delay buffers after the port of EARLY until its registers' mean arrival
+#                           reaches that of LATE (slow corner, placement estimates)
 #   HSD_MACRO_HOLD_MARGIN   after the repair, delay cells in front of each macro input whose hold slack on placement
 #                           estimates is under this margin (ns), so that the first detailed route carries them
 set ::clock_tree_built 1
@@ -25,27 +25,29 @@ if { [env_var_exists_and_non_empty HSD_BALANCE] } {
   lassign $::env(HSD_BALANCE) late early
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $early] getNet]
-  set roots [lmap iterm [$port_net getITerms] { expr { [$iterm isInputSignal] ? [$iterm getInst] : [continue] } }]
-  if { [llength $roots] != 1 } {
-    utl::error FLW 950 "$early: the port drives [llength $roots] cells, not one tree root"
-  }
-  set root [lindex $roots 0]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
   set target [hsd_mean_arrival $late slow]
   set value [hsd_mean_arrival $early slow]
   set before $value
   set count 0
   set step 0.0
+  # Each buffer goes between the port and everything that it drove, the tree builder's roots for registers and for
+  # gates, beside the first of them.
   while { $value + $step / 2 < $target } {
-    set input [[$root findITerm A] getNet]
+    set loads [$port_net getITerms]
+    if { [llength $loads] == 0 } {
+      utl::error FLW 950 "$early: the port drives no cell"
+    }
     set buffer [odb::dbInst_create $block $master ${early}_balance_$count]
     set output [odb::dbNet_create $block ${early}_balance_${count}_net]
     $output setSigType CLOCK
-    [$root findITerm A] disconnect
-    [$buffer findITerm A] connect $input
+    $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $port_net
     [$buffer findITerm X] connect $output
-    [$root findITerm A] connect $output
-    $buffer setLocation {*}[$root getLocation]
     $buffer setPlacementStatus PLACED
     incr count
     estimate_parasitics -placement
@@ -56,8 +58,8 @@ if { [env_var_exists_and_non_empty HSD_BALANCE] } {
       utl::error FLW 951 "$early still [expr { $target - $value }] ns early after $count buffers"
     }
   }
-  utl::info FLW 952 [format "%s balanced to %s: %d buffers in front of %s, mean register arrival %.3f to %.3f ns against %.3f (slow), %.3f against %.3f (fast)" \
-    $early $late $count [$root getName] $before $value $target [hsd_mean_arrival $early fast] [hsd_mean_arrival $late fast]]
+  utl::info FLW 952 [format "%s balanced to %s: %d buffers after the port, mean register arrival %.3f to %.3f ns against %.3f (slow), %.3f against %.3f (fast)" \
+    $early $late $count $before $value $target [hsd_mean_arrival $early fast] [hsd_mean_arrival $late fast]]
 }
 
 repair_timing_helper

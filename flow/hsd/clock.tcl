@@ -182,7 +182,7 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -clk_nets $local_nets]
+  -clk_nets [join $local_nets]]
 if { [env_var_exists_and_non_empty CTS_BUF_LIST] } {
   lappend ::env(CTS_ARGS) -buf_list $::env(CTS_BUF_LIST)
 }

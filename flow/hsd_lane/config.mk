@@ -30,6 +30,12 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/common/layers.tcl
 
 # Clock trees
+# The tree builder takes the strongest buffer for every level when it is given no list, and release 1.1's lane tree was
+# 853 sg13g2_buf_16, 17.2 mW of the lane's 38.07 (runs/recovery.rst). A leaf drives at most eight flops, which an
+# sg13g2_buf_8 does within the slew limit. On lane run 11's placement the list below cut the tree's power by 40%
+# against the stock choice, for the same insertion and spread (runs/recovery.rst).
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+
 # clk_half has a shallower tree than clk_core (0.900 against 1.287 ns of mean register latency at the slow corner in
 # lane run 4), so its root gets delay buffers until both arrive together at the registers; the top then delivers both
 # at the pins inside the lane clock window of the constraints (doc/plan.rst, Clocking).
