@@ -88,7 +88,8 @@ module hsd_ahb (
   // Address phase decode
   assign transfer = hsel & htrans[1] & hready & ~state[0];
   assign word = hsize == 3'b010;
-  assign coef_space = (haddr[12:10] == 3'd0) & (haddr[9:8] != 2'd0);
+  // Coefficients of lanes 0 to 3 fill 0x100 to 0x2FC; the words above them are unmapped
+  assign coef_space = (haddr[12:10] == 3'd0) & (haddr[9] ^ haddr[8]);
   assign cal_space = haddr[12];
 
   // A CTRL write in the data phase that ends here decides whether the

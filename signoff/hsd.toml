@@ -97,3 +97,8 @@ max = 114
 top = "hsd_registers_tb"
 files = ["tb/hsd_registers_tb.sv"]
 plusargs = { registers_seams = "" }
+
+# DR13: a gate over registers that another load writes
+[[fault]]
+patch = "tests/faults/dark_shared_gate.patch"
+fails = "bench"

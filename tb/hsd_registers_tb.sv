@@ -552,11 +552,16 @@ module hsd_registers_tb;
     end
   endtask
 
-  // The coefficients read as zero and take no byte or halfword write
+  // The coefficients read as zero and take no byte or halfword write, nor a write to an unmapped word
   task automatic coefficient_pass();
     logic [15:0] other;
     for (int k = 0; k < 128; k++)
       write_coefficient(k, scene_coefficients[k]);
+
+    // The words above the four lanes' coefficients are unmapped, and a write there must reach no lane
+    for (int address = 'h300; address < 'h400; address += 4)
+      bus_write(address, $urandom);
+
     for (int k = 0; k < 128; k++) begin
       read_check(coefficient_address(k), 0, (k < 64) ? "DARK reads as zero" : "GAIN reads as zero");
       other = ~scene_coefficients[k];
