@@ -126,7 +126,12 @@ LANE_VIEW_STAGE ?= 6_final
 LANE_VIEW_INPUT = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_RESULTS)/6_final.gds,$(LANE_RESULTS)/4_cts.odb)
 
 $(LANE_STAMPS)/views: $(LANE_VIEW_INPUT) FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(LANE_SETUP) $(FLOW_DIR)/common/abstract.tcl)
+	$(call stamp,$@,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(LANE_SETUP) $(FLOW_DIR)/common/abstract.tcl \
+	  $(PROJECT_DIR)/scripts/antenna_values.py)
+
+# Antenna values go on the abstract's pins from the same database (scripts/antenna_values.py), and a pin left without
+# one stops the rule.
+ANTENNA_VALUES = openroad -no_init -no_splash -python -exit $(PROJECT_DIR)/scripts/antenna_values.py
 
 $(LANE)/views/hsd_lane.lef: $(LANE_STAMPS)/views
 	@mkdir -p $(dir $@)
@@ -134,6 +139,18 @@ $(LANE)/views/hsd_lane.lef: $(LANE_STAMPS)/views
 	  $(call orfs,hsd_lane,$(LANE_RTL)) CORNERS=$$corner HSD_VIEWS=$(LANE)/views HSD_VIEW_STAGE=$(LANE_VIEW_STAGE) \
 	    RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
+	$(ANTENNA_VALUES) $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $@ | tee $(LANE)/logs/antenna_values.log
+
+# Deliberate fault
+# abstract_pin_renamed.sed renames cfg_enable in a copy of the abstract, and that pin must be reported without values.
+.PHONY: lane-views-catches
+lane-views-catches: $(LANE)/views/hsd_lane.lef
+	@mkdir -p $(LANE)/checks
+	sed -f $(PROJECT_DIR)/tests/faults/abstract_pin_renamed.sed $< > $(LANE)/checks/hsd_lane_renamed.lef
+	! $(ANTENNA_VALUES) $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(LANE)/checks/hsd_lane_renamed.lef \
+	  > $(LANE)/checks/antenna_values_fault.log 2>&1
+	grep "^ANTENNA FAIL: pin cfg_enable_renamed of .* gets no value" $(LANE)/checks/antenna_values_fault.log
+	grep "^ANTENNA FAIL: port cfg_enable has no pin" $(LANE)/checks/antenna_values_fault.log
 
 # ---------------------------------------------------------------------------
 # hsd
@@ -357,6 +374,9 @@ $(HANDOFF)/README: $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_LANE_RESULTS)/6_
 	  RUN_SCRIPT=$(FLOW_DIR)/common/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views run
 	$(call handoff_orfs,hsd,$(HANDOFF_TOP_RESULTS)) HSD_HANDOFF=$(HANDOFF) \
 	  RUN_SCRIPT=$(FLOW_DIR)/common/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views run
+	$(ANTENNA_VALUES) $(HANDOFF_LANE_RESULTS)/6_final.odb $(HANDOFF)/hsd_lane/hsd_lane.lef \
+	  | tee $(HANDOFF_WORK)/antenna_values.log
+	$(ANTENNA_VALUES) $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF)/hsd.lef | tee -a $(HANDOFF_WORK)/antenna_values.log
 	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/hsd.gds
 	for corner in fast typ slow; do \
 	  $(HANDOFF_NETLISTS) HSD_LEVEL=hsd_lane HSD_CORNER=$$corner HSD_LANE_SPEF=$(HANDOFF)/hsd_lane/hsd_lane_$$corner.spef \

@@ -549,6 +549,55 @@ the lane SPEF with ``read_spef -path``. Because the constraints name
 reference pins inside the hand-off netlists, they can be used as written
 only with ``hsd.v`` and ``hsd_lane.v``.
 
+Every signal pin of both abstracts carries antenna values, and so does
+the lane abstract that the top is built on
+(``build/hsd_lane/views/hsd_lane.lef``). ``scripts/antenna_values.py``
+writes them from the level's final database, right after the abstract,
+in ``make lane-views`` and ``make handoff``. An input gets
+``ANTENNAGATEAREA``, the sum of the gate areas of the cell pins that its
+net reaches inside the level, and ``ANTENNADIFFAREA``, the diffusion of
+the antenna diodes on that net (``flow/common/edge_diodes.tcl``). An
+output gets ``ANTENNADIFFAREA``, the diffusion of the cell that drives it
+and of any diode on its net. The cell values are those of the kit's
+standard-cell and SRAM LEFs as the database holds them, and each value is
+given on the layer that the pin is drawn on. The AHB-Lite inputs that the
+block does not read reach no cell and get a gate area of 0. The make step
+stops if a pin is left without a value or if a cell on a port's net has
+no antenna area.
+
+.. list-table:: Antenna values of the abstracts, in um\ :sup:`2` (lane run 9 and top run 10)
+   :header-rows: 1
+
+   * - abstract
+     - inputs
+     - gate area
+     - diode diffusion
+     - outputs
+     - driver diffusion
+   * - ``hsd_lane.lef``
+     - 142
+     - 0.1092 to 2.9016 (``clk_core``)
+     - 2.0154 on each input, 4.0308 on ``clk_core``
+     - 102
+     - 0.7068 to 0.7086
+   * - ``hsd.lef``
+     - 131, of which 10 unread
+     - 0.1092 to 1.4508 (``hclk``)
+     - 2.0154 on 120 inputs, none on ``clk_core``
+     - 109
+     - 0.6772 to 0.7086
+
+Before these values, the top's antenna check passed with the note "not
+checked, for want of ANTENNAGATEAREA in the LEF: the inputs of hsd_lane",
+because a lane pin without a gate area is no gate to check_antennas. On
+top run 10 with the lane values loaded into its ``hsd_lane`` master,
+``signoff run signoff/hsd.toml --only antenna`` passed without the note,
+with no net over the rule, as before. check_antennas then judged all 568
+lane input pins on 467 nets. The highest cumulative ratio at a lane pin
+was 5,506 (``u_lane2/edge_in_data[44]`` on TopMetal1), against 54,480
+allowed with the diffusion of the pin's diode and of the driving lane's
+output (``runs/antenna_values.rst``).
+
 Every arc of the ``hsd`` views counts from the ``clk_core`` or ``hclk``
 pin. The divided clocks cannot be held in a Liberty view, so the arcs of
 the result stream and of ``out_clk`` count from ``clk_core`` as well. At

@@ -261,6 +261,17 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - 0
      - 268,475
      - :doc:`release`
+   * - lane-9 and top-10 antenna values
+     - both
+     - ``7597bde`` (flow of ``636286d`` with ``scripts/antenna_values.py``)
+     - lane views and hand-off written again with antenna values on every pin; top antenna check on a copy with the lane values (PASS, no note)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`antenna_values`
 
 Function runs (bench, mutants) are in :doc:`function`. ``notes_flow.md``
 keeps the raw notes of the first flow runs: commands, stage times and

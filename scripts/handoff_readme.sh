@@ -46,6 +46,13 @@ Files
 Flat timing reads both netlists and, for each lane instance, the lane SPEF
 with read_spef -path.
 
+Every signal pin of both abstracts carries antenna values, taken from the
+final database of its level. An input has ANTENNAGATEAREA, the gate area of
+the cells that its net reaches inside, and ANTENNADIFFAREA, the diffusion of
+the antenna diodes on that net, where it has any. An output has
+ANTENNADIFFAREA, the diffusion of the cell that drives it. An input that
+reaches no cell has a gate area of 0.
+
 Timing with the Liberty views
 -----------------------------
 
