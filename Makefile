@@ -303,7 +303,7 @@ utilization: $(LANE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 # Deliberate faults
 # lane_clock_late.tcl brings clk_core into lane 1 about 1 ns late, gated_group_late.tcl one gated group of lane 2 2 ns
 # late, and floorplan_squeezed.py cuts the lane core to 80% of its height and moves lane 1 20 um west. Each check must fail on them where the fault is.
-own-checks-catch: flat-timing-catches clock-check-catches utilization-catches
+own-checks-catch: flat-timing-catches clock-check-catches utilization-catches lane-views-catches
 
 flat-timing-catches: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)

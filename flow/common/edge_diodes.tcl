@@ -1,6 +1,7 @@
 # Antenna diodes at the partition edge
-# The lane's abstract carries no antenna values, so a net that crosses a lane's edge can break the antenna rule in the
-# joined GDS while each level's own check passes. Before global routing, a diode goes beside every gate that such a net
+# The abstracts carry the gate and diffusion areas at their pins but no metal areas, so each level judges only its own
+# metal, and a net that crosses a lane's edge can break the antenna rule in the joined GDS while each level's check
+# passes. Before global routing, a diode goes beside every gate that such a net
 # reaches: the gates behind each level's input ports, and in the top also the gates that a lane output drives.
 
 set block [ord::get_db_block]
