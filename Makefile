@@ -29,7 +29,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 COMMON_SETUP = $(FLOW_DIR)/common/orfs.mk
 COMMON_FLOORPLAN = $(addprefix $(FLOW_DIR)/common/,tracks.tcl layers.tcl rows.tcl scan.tcl pins.tcl)
-COMMON_PLACE = $(addprefix $(FLOW_DIR)/common/,global_place.tcl spares.tcl scan_stitch.tcl supplies.tcl)
+COMMON_PLACE = $(addprefix $(FLOW_DIR)/common/,global_place.tcl spares.tcl scan_stitch.tcl detail_place.tcl ties.tcl supplies.tcl)
 
 .PHONY: all lane top lane-synth lane-floorplan lane-place lane-report lane-cts lane-route lane-final lane-views
 .PHONY: top-synth top-floorplan top-place top-report top-cts top-route top-final

@@ -1,12 +1,18 @@
 #!/usr/bin/env python3
-"""Cell counts of hsd_lane and hsd: at synthesis, per module, and as placed by kind and unit."""
+"""Cell counts of hsd_lane and hsd: at synthesis, per module, and as placed by kind and unit.
+
+A level is read from its final DEF and netlist, or from any database of the flow (--LEVEL-odb, such as 3_place.odb),
+which OpenROAD exports first.
+"""
 
 import argparse
 import collections
 import hashlib
 import os
 import re
+import subprocess
 import sys
+import tempfile
 
 LEVELS = ("hsd_lane", "hsd")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
@@ -14,11 +20,12 @@ CLOCK_PINS = {"CLK", "A_CLK", "A_BIST_CLK", "clk_core", "clk_half"}
 LANE_OUTPUTS = ("res_", "stat_", "edge_out_", "scan_out")
 SEQUENTIAL = r"sg13g2_(s?dfr|dll|slgcp)"
 REGISTER = r"sg13g2_(s?dfr|dll)"
+CLOCK_GATE = r"sg13g2_s?lgcp"
 
 # Instance names that the flow gives the cells it adds
 ADDED_KINDS = [
     ("spare", r"^spare_"),
-    ("clock tree", r"^(clkbuf_|clkload\d|delaybuf_|clk_(core|half|qtr)_(root|trunk|branch|local|delay|u_lane)"
+    ("clock tree", r"^(clkbuf_|clkload\d|delaybuf_|clk_(core|half|qtr)_(root|trunk|branch|local|delay|balance|port|u_lane)"
                    r"|calibration_clock_)"),
     ("hold delay", r"^(hold\d|eco_hold_|cts_macro_hold_|eco_listed_|hsd_eco_slew_)"),
     ("port buffer", r"^(input\d|output\d|scan_(in|out)\d_buffer)"),
@@ -65,8 +72,9 @@ def read_netlist(path):
     return instances, aliases
 
 
-def read_def_masters(path):
-    masters = collections.Counter()
+def read_def_components(path):
+    """Instance name -> master of every component, with DEF's escapes taken out of the names."""
+    components = {}
     inside = False
     with open(path) as handle:
         for line in handle:
@@ -77,8 +85,25 @@ def read_def_masters(path):
             elif inside:
                 match = re.match(r"\s+- (\S+) (\S+)", line)
                 if match:
-                    masters[match.group(2)] += 1
-    return masters
+                    components[match.group(1).replace("\\", "")] = match.group(2)
+    return components
+
+
+def export_database(path, folder):
+    """DEF and netlist of an OpenROAD database, for a level read before its final stage."""
+    stem = os.path.join(folder, os.path.splitext(os.path.basename(path))[0])
+    script = os.path.join(folder, "export.tcl")
+    with open(script, "w") as handle:
+        handle.write(f"read_db {{{path}}}\n"
+                     f"write_def {{{stem}.def}}\n"
+                     "set spacers {}\n"
+                     "foreach lib [[ord::get_db] getLibs] { foreach master [$lib getMasters] {\n"
+                     "  if { [$master getType] eq \"CORE_SPACER\" } { lappend spacers [$master getName] } } }\n"
+                     f"write_verilog -remove_cells $spacers {{{stem}.v}}\n")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script], capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.isfile(f"{stem}.v"):
+        sys.exit(f"size_report: could not export {path}:\n{result.stdout}{result.stderr}")
+    return f"{stem}.def", f"{stem}.v"
 
 
 def read_stat_sections(path):
@@ -151,6 +176,42 @@ def added_kind(name, master, synthesized):
     if master.startswith("sg13g2_dll"):
         return "scan lockup latch"
     return "other"
+
+
+# Kinds of the placed standard cells, and of the cells that only fill, protect or carry macros
+CELL_KINDS = ("flop", "clock gate", "logic", "tie", "repair buffer", "hold delay", "clock buffer", "port buffer",
+              "scan enable tree", "spare", "scan lockup latch", "other")
+PHYSICAL_KINDS = ("antenna diode", "decap", "fill", "tap", "macro or lane")
+
+
+def is_physical(master):
+    return master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")) or "tap" in master
+
+
+def physical_kind(master):
+    if master.startswith("sg13g2_antenna"):
+        return "antenna diode"
+    if master.startswith("sg13g2_decap"):
+        return "decap"
+    if master.startswith("sg13g2_fill"):
+        return "fill"
+    if "tap" in master:
+        return "tap"
+    if is_block(master):
+        return "macro or lane"
+    return "standard cell"
+
+
+def cell_kind(added, master):
+    if added == "synthesized":
+        if re.match(REGISTER, master):
+            return "flop"
+        if re.match(CLOCK_GATE, master):
+            return "clock gate"
+        return "logic"
+    if added == "clock tree":
+        return "clock gate" if re.match(CLOCK_GATE, master) else "clock buffer"
+    return added
 
 
 def scan_enable_tree(instances, aliases):
@@ -251,20 +312,21 @@ def level_report(level, files):
             print(f"  {module:24} {count:3} {module_cells:7} {module_registers:6}")
         print(f"  {'total':24} {'':3} {sum(row[1] for row in rows.values()):7} {sum(row[2] for row in rows.values()):6}")
 
-    masters = read_def_masters(files["def"])
+    components = read_def_components(files["def"])
+    masters = collections.Counter(components.values())
     fill = sum(count for master, count in masters.items() if master.startswith(("sg13g2_fill", "sg13g2_decap")))
     antenna = sum(count for master, count in masters.items() if master.startswith("sg13g2_antenna"))
     taps = sum(count for master, count in masters.items() if "tap" in master)
     blocks = sum(count for master, count in masters.items() if is_block(master))
     placed = sum(masters.values()) - fill - antenna - taps - blocks
     print(f"placed: {placed} standard cells; besides them {blocks} macros and lanes, {antenna} antenna diodes, "
-          f"{fill} fill cells and {taps} tap cells ({sum(masters.values())} components)")
+          f"{fill} fill and decap cells and {taps} tap cells ({sum(masters.values())} components)")
 
     synth_instances, _ = read_netlist(files["synth"])
     synthesized = {name for name, (master, _) in synth_instances.items() if not is_block(master)}
     instances, aliases = read_netlist(files["verilog"])
     kind_of = {name: added_kind(name, master, synthesized)
-               for name, (master, _) in instances.items() if not is_block(master)}
+               for name, (master, _) in instances.items() if not is_block(master) and not is_physical(master)}
     for name in scan_enable_tree(instances, aliases):
         if kind_of[name] != "synthesized":
             kind_of[name] = "scan enable tree"
@@ -275,6 +337,20 @@ def level_report(level, files):
     for kind, count in kinds.most_common():
         print(f"  {kind:18} {count:6}")
     print(f"  {'placed':18} {len(kind_of):6}")
+    if len(kind_of) != placed:
+        sys.exit(f"size_report: the netlist holds {len(kind_of)} standard cells and the DEF {placed}")
+
+    print("cells by kind (placed standard cells above the line; fill, decaps and diodes apart):")
+    by_kind = collections.Counter()
+    for name, kind in kind_of.items():
+        by_kind[cell_kind(kind, instances[name][0])] += 1
+    for kind in CELL_KINDS:
+        print(f"  {kind:18} {by_kind[kind]:7}")
+    print(f"  {'-' * 18} {'-' * 7}")
+    print(f"  {'placed':18} {sum(by_kind.values()):7}")
+    physical = collections.Counter(physical_kind(master) for master in masters.elements())
+    for kind in PHYSICAL_KINDS:
+        print(f"  {kind:18} {physical[kind]:7}")
 
     skip = {name for name, kind in kind_of.items() if kind not in UNIT_KINDS and kind != "synthesized"}
     labels = consumers(instances, aliases, skip)
@@ -291,6 +367,8 @@ def level_report(level, files):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", action="append", choices=LEVELS,
+                        help="report this level only (may be repeated); both by default")
     for level in LEVELS:
         parser.add_argument(f"--{level}-stat", default=f"build/{level}/reports/synth_stat.txt",
                             help="the flow's synthesis report")
@@ -298,10 +376,17 @@ def main():
         parser.add_argument(f"--{level}-synth", default=f"build/{level}/results/1_synth.v")
         parser.add_argument(f"--{level}-def", default=f"build/{level}/results/6_final.def")
         parser.add_argument(f"--{level}-verilog", default=f"build/{level}/results/6_final.v")
+        parser.add_argument(f"--{level}-odb", help="a database (such as 3_place.odb) read in place of DEF and netlist")
     arguments = vars(parser.parse_args())
-    for level in LEVELS:
-        files = {key: arguments[f"{level}_{key}"] for key in ("stat", "hierarchy", "synth", "def", "verilog")}
-        level_report(level, files)
+    with tempfile.TemporaryDirectory() as folder:
+        for level in arguments["level"] or LEVELS:
+            files = {key: arguments[f"{level}_{key}"] for key in ("stat", "hierarchy", "synth", "def", "verilog")}
+            if arguments[f"{level}_odb"]:
+                if not os.path.isfile(arguments[f"{level}_odb"]):
+                    sys.exit(f"size_report: no database {arguments[level + '_odb']}")
+                print(f"== {level}: read {describe(arguments[f'{level}_odb'])}")
+                files["def"], files["verilog"] = export_database(arguments[f"{level}_odb"], folder)
+            level_report(level, files)
     return 0
 
 

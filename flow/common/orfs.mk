@@ -23,6 +23,15 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan.tcl
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
 
+# Shared tie cells (flow/common/ties.tcl, after detailed placement)
+# A tie takes at most 8 pins, Liberty's default_max_fanout, which sign-off holds every pin to. The pins of a group lie
+# within 32 um of its centre, the span of eight scan flops at the lane's 53% (8 x 68.9 um2 / 0.53 is a square of
+# 32 um), so that a register's neighbouring bits share one tie. The tie's output device is as wide as the pull-up of
+# sg13g2_inv_1, and eight reset pins of 5 fF with about 100 um of wire make some 60 fF, a fifth of the 0.3 pF default
+# limit.
+export HSD_TIE_FANOUT = 8
+export HSD_TIE_DISTANCE = 32
+
 # Electrical repair
 # Routed wires carry more capacitance than the placement estimate: one bank output reached 66.7 fF against its 64 fF
 # limit after routing. Repair works 15% inside the Liberty limits.
@@ -30,7 +39,7 @@ export CAP_MARGIN = 15
 export SLEW_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_place.tcl
 export HSD_SCAN_CHAINS = $(RESULTS_DIR)/scan_chains.txt
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/detail_place.tcl
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the clock buffers too, so leaf clusters stay at 8 sinks. Timing repair after the tree

@@ -5,6 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # One group of spares every 150 um where rows exist, inputs tied low but the flop clock, outputs open
+# The inputs share tie cells as other tied pins do, HSD_TIE_FANOUT to a tie (flow/common/ties.tcl).
 set spare_pitch [expr { round(150.0 * $dbu) }]
 set spare_masters {sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_mux2_2 sg13g2_xor2_1}
 # Spare flops only where HSD_SPARE_FLOPS is 1 (the lane). Across the top's bands they hang far from any other sink of
@@ -45,12 +46,8 @@ for { set x [expr { [$core xMin] + $spare_pitch / 2 }] } { $x < [$core xMax] } {
     }
 
     set prefix "spare_${groups}"
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] "${prefix}_tie"]
-    set low [odb::dbNet_create $block "${prefix}_low"]
-    [$tie findITerm L_LO] connect $low
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    lappend held $tie
+    set ties 0
+    set tied $::env(HSD_TIE_FANOUT)
 
     foreach name $spare_masters {
       set master [[ord::get_db] findMaster $name]
@@ -60,7 +57,19 @@ for { set x [expr { [$core xMin] + $spare_pitch / 2 }] } { $x < [$core xMax] } {
         if { [$mterm getName] eq "CLK" } {
           $iterm connect $spare_clock
         } elseif { [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" } {
+          if { $tied == $::env(HSD_TIE_FANOUT) } {
+            set suffix [expr { $ties ? "_$ties" : "" }]
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] "${prefix}_tie$suffix"]
+            set low [odb::dbNet_create $block "${prefix}_low$suffix"]
+            [$tie findITerm L_LO] connect $low
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            lappend held $tie
+            incr ties
+            set tied 0
+          }
           $iterm connect $low
+          incr tied
         }
       }
       $inst setLocation $x $y
