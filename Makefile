@@ -30,6 +30,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 COMMON_SETUP = $(FLOW_DIR)/common/orfs.mk
 COMMON_FLOORPLAN = $(addprefix $(FLOW_DIR)/common/,tracks.tcl layers.tcl rows.tcl scan.tcl pins.tcl)
 COMMON_PLACE = $(addprefix $(FLOW_DIR)/common/,global_place.tcl spares.tcl scan_stitch.tcl detail_place.tcl ties.tcl supplies.tcl)
+COMMON_ROUTE = $(addprefix $(FLOW_DIR)/common/,layers.tcl edge_diodes.tcl decaps.tcl route_antennas.tcl spacers.tcl)
 
 .PHONY: all lane top lane-synth lane-floorplan lane-place lane-report lane-cts lane-route lane-final lane-views
 .PHONY: top-synth top-floorplan top-place top-report top-cts top-route top-final
@@ -93,14 +94,14 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts
 
 # Global and detailed route, then filler cells
 $(LANE_STAMPS)/route: $(LANE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/4_cts.odb $(LANE_SETUP) $(FLOW_DIR)/common/layers.tcl $(FLOW_DIR)/common/edge_diodes.tcl)
+	$(call stamp,$@,$(LANE_RESULTS)/4_cts.odb $(LANE_SETUP) $(COMMON_ROUTE))
 
 $(LANE_RESULTS)/5_3_fillcell.odb: $(LANE_STAMPS)/route
 	$(call orfs,hsd_lane,$(LANE_RTL)) do-5_1_grt do-5_2_route do-5_3_fillcell
 
 # ECO stage: what the extracted parasitics still show is mended on the routed database.
 $(LANE_STAMPS)/eco: $(LANE_RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$@,$(LANE_RESULTS)/5_3_fillcell.odb $(LANE_SETUP) $(LANE_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_lib.tcl $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/hsd_lane/eco.tcl)
+	$(call stamp,$@,$(LANE_RESULTS)/5_3_fillcell.odb $(LANE_SETUP) $(LANE_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_lib.tcl $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/common/spacers.tcl $(FLOW_DIR)/hsd_lane/eco.tcl)
 
 # The extraction runs in sessions of its own, before and after the repair (flow/common/eco_extract.tcl).
 $(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/eco
@@ -194,7 +195,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 
 # Global and detailed route, then filler cells
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SETUP) $(FLOW_DIR)/common/layers.tcl $(FLOW_DIR)/common/edge_diodes.tcl)
+	$(call stamp,$@,$(TOP_RESULTS)/4_cts.odb $(TOP_SETUP) $(COMMON_ROUTE))
 
 $(TOP_RESULTS)/5_3_routed.odb: $(TOP_STAMPS)/route
 	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views do-5_1_grt do-5_2_route do-5_3_fillcell
@@ -208,7 +209,7 @@ TRUNK_WINDOW = $(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views RUN_SCRIPT=$
 
 $(TOP_STAMPS)/trim: $(TOP_RESULTS)/5_3_routed.odb FORCE
 	$(call stamp,$@,$(TOP_RESULTS)/5_3_routed.odb $(TOP_SETUP) $(TOP_SDC) $(FLOW_DIR)/common/eco_lib.tcl \
-	  $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/hsd/trunk_window.tcl $(FLOW_DIR)/hsd/trunk_trim.tcl)
+	  $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/common/spacers.tcl $(FLOW_DIR)/hsd/trunk_window.tcl $(FLOW_DIR)/hsd/trunk_trim.tcl)
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/trim
 	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views HSD_ECO_STEM=5_3_trim HSD_ECO_INPUT=5_3_routed.odb \
@@ -221,7 +222,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/trim
 	  RUN_SCRIPT=$(FLOW_DIR)/hsd/trunk_trim.tcl RUN_LOG_NAME_STEM=5_3_trim run
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_SETUP) $(TOP_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_lib.tcl $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/common/eco_measure.tcl $(FLOW_DIR)/hsd/eco.tcl $(FLOW_DIR)/hsd/trunk_window.tcl $(PROJECT_DIR)/constraints/hsd_shift.sdc)
+	$(call stamp,$@,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_SETUP) $(TOP_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_lib.tcl $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/common/eco_measure.tcl $(FLOW_DIR)/common/spacers.tcl $(FLOW_DIR)/hsd/eco.tcl $(FLOW_DIR)/hsd/trunk_window.tcl $(PROJECT_DIR)/constraints/hsd_shift.sdc)
 
 # Hold is measured one mode and one corner a session (flow/common/eco_measure.tcl), and the lists drive the repair.
 TOP_ECO_LISTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_RESULTS)/5_4_hold_$(mode)_$(corner).txt))

@@ -26,6 +26,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 }
 
 source $::env(FLOW_DIR)/common/eco_lib.tcl
+source $::env(FLOW_DIR)/common/spacers.tcl
 
 eco_read_parasitics 5_4_eco_before
 lassign [eco_summary "before ECO"] setup_slack hold_slack electrical
@@ -159,7 +160,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-remove_fillers
+set spacers [hsd_lift_spacers]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -188,6 +189,7 @@ foreach entry $loaded {
   incr index
 }
 legalize_new $before
+hsd_restore_spacers $spacers
 
 # Nets to route again
 # insert_buffer leaves the split net's old wire in place, joined to the new pin by a non-orthogonal segment that the
@@ -244,7 +246,9 @@ if { [env_var_exists_and_non_empty dbProcessNode] } {
 }
 detailed_route {*}$route_args
 if { [check_antennas] } {
+  set spacers [hsd_lift_spacers]
   repair_antennas
+  hsd_restore_spacers $spacers
   detailed_route {*}$route_args
 }
 if { ![design_is_routed] } {

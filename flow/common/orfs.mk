@@ -54,9 +54,15 @@ export HSD_SDC ?= $(SDC_FILE)
 export HOLD_SLACK_MARGIN ?= 0.05
 
 # Routing
-# Diodes at the lane edge go in before global routing. Fill comes after detailed routing and uses filler cells only,
-# without decaps.
+# Diodes at the lane edge go in before global routing. The decaps go in just before detailed routing, since placed
+# after it they break M1.b against routed Metal1, and they take every gap (flow/common/decaps.tcl). Diodes and ECO
+# cells are placed after that with the decaps lifted and put back (flow/common/spacers.tcl), so ORFS's own antenna
+# repair after the router gives way to route_antennas.tcl. Fill after routing covers what those changes leave.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/edge_diodes.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/decaps.tcl
+export HSD_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/route_antennas.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Reports

@@ -13,6 +13,7 @@ load_design 5_3_routed.odb 5_1_grt.sdc
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+source $::env(FLOW_DIR)/common/spacers.tcl
 
 set step 0.148
 # At most this many steps a lane: more would mean a trunk far off its match, which wants a look at the layout.
@@ -64,7 +65,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-remove_fillers
+set spacers [hsd_lift_spacers]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -147,6 +148,7 @@ if { [llength $added] > 0 } {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+hsd_restore_spacers $spacers
 
 set stripped 0
 foreach name [dict keys $touched] {
@@ -165,7 +167,9 @@ if { [env_var_exists_and_non_empty dbProcessNode] } {
 }
 detailed_route {*}$route_args
 if { [check_antennas] } {
+  set spacers [hsd_lift_spacers]
   repair_antennas
+  hsd_restore_spacers $spacers
   detailed_route {*}$route_args
 }
 if { ![design_is_routed] } {
