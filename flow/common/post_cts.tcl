@@ -21,6 +21,99 @@ proc hsd_mean_arrival { clock corner } {
   return [expr { [::tcl::mathop::+ {*}$values] / [llength $values] * 1e9 }]
 }
 
+# Register clock pins below a gate, through the buffers of its subtree
+proc hsd_gate_sinks { gate } {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
+        set output [[lindex [lmap term [$inst getITerms] { expr { [$term isOutputSignal] ? $term : [continue] } }] 0] getNet]
+        if { $output ne "NULL" } {
+          lappend nets $output
+        }
+      } else {
+        lappend sinks [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+if { [env_var_exists_and_non_empty HSD_GATE_BALANCE] } {
+  # Gated groups against their clock
+  # The tree builder balances each gate's subtree against the rest of its clock only coarsely: a shallow subtree, such
+  # as a bank's 64 capture registers, arrives early. Each gate whose registers' mean arrival lies more than
+  # HSD_GATE_BALANCE (ns) ahead of its clock's mean after the tree gets delay buffers in front of its clock pin, one a
+  # round. The clock's mean is taken once, since the delayed groups raise it.
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" } {
+      dict set gates [$inst getName] [hsd_gate_sinks $inst]
+    }
+  }
+  set added 0
+  set clock_mean {}
+  for { set round 0 } { $round < 6 } { incr round } {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set pin_arrival {}
+    set clock_of {}
+    dict for {clock pins} $latencies {
+      set values {}
+      dict for {pin corners} $pins {
+        set value [expr { [dict get $corners slow] * 1e9 }]
+        dict set pin_arrival [get_full_name $pin] $value
+        dict set clock_of [get_full_name $pin] $clock
+        lappend values $value
+      }
+      if { $round == 0 } {
+        dict set clock_mean $clock [expr { [::tcl::mathop::+ {*}$values] / [llength $values] }]
+      }
+    }
+    set early {}
+    dict for {name sinks} $gates {
+      set timed [lmap sink $sinks { expr { [dict exists $pin_arrival $sink] ? $sink : [continue] } }]
+      if { [llength $timed] == 0 } {
+        utl::error FLW 954 "clock gate $name reaches no register"
+      }
+      set values [lmap sink $timed { dict get $pin_arrival $sink }]
+      set mean [expr { [::tcl::mathop::+ {*}$values] / [llength $values] }]
+      set target [dict get $clock_mean [dict get $clock_of [lindex $timed 0]]]
+      if { $target - $mean > $::env(HSD_GATE_BALANCE) } {
+        lappend early $name
+        utl::info FLW 955 [format "round %d: %s registers at %.3f ns, clock mean %.3f ns (slow)" $round $name $mean $target]
+      }
+    }
+    if { [llength $early] == 0 } {
+      break
+    }
+    foreach name $early {
+      set gate [$block findInst $name]
+      set clock_pin [$gate findITerm CLK]
+      set input [$clock_pin getNet]
+      set buffer [odb::dbInst_create $block $master ${name}_balance_$round]
+      set output [odb::dbNet_create $block ${name}_balance_${round}_net]
+      $output setSigType CLOCK
+      $clock_pin disconnect
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm X] connect $output
+      $clock_pin connect $output
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  utl::info FLW 956 "$added delay buffers in front of clock gates in $round rounds"
+}
+
 if { [env_var_exists_and_non_empty HSD_BALANCE] } {
   lassign $::env(HSD_BALANCE) late early
   set block [ord::get_db_block]
@@ -32,7 +125,9 @@ if { [env_var_exists_and_non_empty HSD_BALANCE] } {
   set count 0
   set step 0.0
   # Each buffer goes between the port and everything that it drove, the tree builder's roots for registers and for
-  # gates, beside the first of them.
+  # gates, at the height of the first of them and straight above the pin, so that the port's net runs up the pin gap
+  # and does not cross the crowded pin row.
+  set pin_x [[[$block findBTerm $early] getBBox] xCenter]
   while { $value + $step / 2 < $target } {
     set loads [$port_net getITerms]
     if { [llength $loads] == 0 } {
@@ -41,7 +136,7 @@ if { [env_var_exists_and_non_empty HSD_BALANCE] } {
     set buffer [odb::dbInst_create $block $master ${early}_balance_$count]
     set output [odb::dbNet_create $block ${early}_balance_${count}_net]
     $output setSigType CLOCK
-    $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    $buffer setLocation $pin_x [lindex [[[lindex $loads 0] getInst] getLocation] 1]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $output
