@@ -108,7 +108,9 @@ Verilator's ``--x-initial unique``. Five more runs for the resets are
 described under Reset tests.
 
 ``TAG_ERR`` cannot be provoked from the ports, since the lanes run in
-lockstep by construction. The testbench checks only that it never sets.
+lockstep by construction. The testbench checks only that it never sets,
+and the seam testbench checks the same with the divider bypassed (see
+Seam tests).
 
 Reset tests
 -----------
@@ -377,6 +379,99 @@ of 20 in control logic are caught, with the same survivor as before.
 
 The faults were patches on a copy of the RTL and are not in the repository.
 
+Seam tests
+----------
+
+Two parts of the lanes were reached by no run above. The edge ring feeds
+only the column-0 points of lanes 1 to 3, and the lane result's tag shows
+only as ``TAG_ERR``. The seam testbench ``tb/hsd_seam_tb.sv`` (top
+``hsd_seam_tb``) covers both. Like the other benches it drives only the
+ports of ``hsd``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - run
+     - stimulus
+     - checks
+   * - ``test=edge_ring``
+     - The edge ring scene (``tests/cases/edge_ring_scene_*.hex``), a frame
+       of four blocks with the taps started up to 1,020 cycles apart and
+       ``out_ready`` stalls within the guarantee. Its calibration entries,
+       coefficients and settings are loaded first.
+     - Every one of the 8,192 words against the model, ``STATUS`` reads 0
+       and ``irq`` stays low.
+   * - ``test=capture_tags``
+     - ``test_mode`` high and ``scan_enable`` low from before the reset,
+       then one block of the same scene.
+     - At least 64 words leave the result port, and ``STATUS.TAG_ERR``
+       stays clear.
+
+Edge ring. A stuck ring bit shows only in a point whose sample has the
+other value in that bit, in a band that the peak fit reads, and only when
+the change moves the result. The ring word of slot s mod 4 and row r is read
+by two column-0 points per four strips. The frames of the other runs have
+smooth, random or saturating spectra, and together they show 3,362 of the
+6,144 single stuck ring bits of lanes 1 to 3 (16 words of 64 bits, stuck at
+0 or at 1). ``u_lane1.u_edge.g_word[7].word[38]`` stuck at 1, for
+example, raises band 14 of lane 1's column-0 points in strips 1 and 2 (mod
+4) by 35 or 5. In the points of those frames where that bit is clear,
+band 14 is not part of a fitted peak, except in strip 14 of the
+four-block full-scale frame. There it is the peak, but with
+``D`` = 29,622 the offset stays at 10 sixty-fourths of a band.
+
+The scene is made so that every one of these bits shows
+(``model/gen_edge_ring_scene.py``, described in ``tests/cases/README.rst``).
+In each odd strip the column-0 point reads ring words of all ones or all
+zeros, and its own stacks set each band value exactly, with the corner
+sum just above a multiple of 64 for a ring of ones and just below one for
+a ring of zeros, so that the smallest change of a ring bit moves the band
+value by one. Lane 1's point in strip 13, for example, reads a ring of
+zeros and has the values 7970, 7971, 7970, 7943, 7943, ... 7131, 7131,
+7131, with one peak at band 1. With bit 38 of word 7 stuck at 1, band 14
+reads 7136 and becomes a second peak. The generator checks all 6,144 bits
+in the model and stops if one of them leaves every column-0 word as it is.
+
+Tags with the divider bypassed. ``hsd_lane_result`` takes the tag into its
+divide stage at half phase 0 and into ``res_tag`` at half phase 7. A fault
+that inverts the divide stage's tag in every cycle without a load inverts
+it six times in functional operation, where the half phase moves once per
+``clk_half`` cycle, so ``res_tag`` is not changed and the fault is
+equivalent there. ``signoff`` cannot prove that, because it cuts the
+window that produces ``half_phase``. With ``test_mode`` high every clock
+gate is open, so ``clk_half`` and ``clk_qtr`` are ``clk_core`` and each half
+phase lasts two edges. ``res_tag`` then takes the tag after thirteen
+inversions. The lanes still share the sequencer, enable and reset in that
+mode, so their tags must agree and ``TAG_ERR`` must stay clear, as
+:doc:`interface` states for any input sequence. The run checks that. It
+does not check the result words, for which the specification gives no
+function in test mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - design
+     - result
+   * - the RTL of release 1.2
+     - both runs pass, ``edge_ring`` in 0.8 s for 378 us of simulated time
+       (48 words at lane column 0 of lanes 1 to 3), ``capture_tags`` in
+       0.2 s for 91 us (4,053 words)
+   * - ``u_lane1.u_edge.g_word[7].word[38]`` stuck at 1
+     - ``edge_ring`` fails at point row 13, column 128
+   * - ``u_lane3.u_edge.g_word[1].word[5]`` stuck at 1
+     - ``edge_ring`` fails at point row 13, column 384
+   * - ``u_lane3.u_result.divide_tag[0]`` inverted in every cycle without a
+       load
+     - ``capture_tags`` fails, ``irq`` rises and ``STATUS`` reads ``0x004``,
+       and no word leaves the result port
+
+The three faults were made on a copy of the RTL, each in the one lane that
+``signoff`` had drawn, and are not in the repository. ``signoff/hsd.toml``
+and ``signoff/hsd_lane.toml`` name the bench in an ``[[extra_bench]]``
+table, so that coverage and mutants count both runs at both levels.
+
 Own checks
 ----------
 
@@ -456,14 +551,17 @@ Mutants and coverage
 --------------------
 
 ``signoff`` draws its mutants from the RTL and reruns the testbench on
-each. In the latest run 29 of 30 mutants over all modules and 20 of 20 in
-control logic were caught, against bars of 26 and 14. The survivor, a tag
-latch condition in ``hsd_lane_result``, changes no port while ``test_mode``
-is low; ``runs/function.rst`` gives the reasoning and the monitor runs behind
-it. The lane partition's own draw runs the same bench with the mutant in all
-four lanes, and 28 of 30 and 16 of 20 are caught there. Its six survivors
-change no port of ``hsd``, for reasons given in the same record. Coverage
-over the twelve runs is 99.72% of lines and 97.81% of branches.
-What is left is the ``test_mode`` arm of each generated reset and the
-``TAG_ERR`` toggle, which no input sequence reaches. Both checks run in CI
-on every landing.
+each. In the latest run all 30 mutants over all modules and all 20 in
+control logic were caught, against bars of 26 and 14, after two of each
+had been proved equivalent and redrawn. The three survivors of the draw
+before the seam testbench, two edge ring bits and the divide stage's tag,
+are described under Seam tests. The twelve runs of ``design.json`` alone
+catch 27 of the 30, which is what counts at a release, where extra benches
+do not. The lane partition's own draw runs the same benches with the mutant
+in all four lanes, and 28 of 30 and 17 of 20 are caught there. Its five
+survivors change no port of ``hsd``, for the reasons given in
+``runs/function.rst``. Coverage over the twelve runs alone is 99.7% of
+lines and 97.7% of branches. With the extra benches, what is left is the
+``TAG_ERR`` event in the bridge, which no input sequence reaches, since
+``test=capture_tags`` now takes the ``test_mode`` arm of each generated
+reset. Both checks run in CI on every landing.

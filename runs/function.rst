@@ -178,3 +178,82 @@ of 709) and 97.79% of branches (310 of 317) over the eleven runs, against
 in ``hsd_clocks`` (scan only) and the ``TAG_ERR`` event in the bridge,
 which no input can raise because all lanes share one sequencer, enable and
 reset.
+
+Release 1.2: seam survivors
+---------------------------
+
+``signoff run signoff/hsd.toml --only lock,design,bench,coverage,mutants -j
+3`` passed on the release 1.2 RTL (commit ``929ec82``) with three
+survivors of the draw::
+
+   note: survivor 1 (all): rtl/hsd_lane_edge.sv:47: u_lane1.u_edge.g_word[7].word[38] stuck at 1 (Yosys's $dff, pin Q, bit 38 of 64)
+   note: survivor 11 (all): rtl/hsd_lane_result.sv:42: u_lane3.u_result.divide_tag[0] inverted in 'end else if (half_phase == 3'd0) begin', in the logic of u_lane3.u_result.divide_tag (Yosys's $mux, pin A, bit 0 of 2)
+   note: survivor 28 (all): rtl/hsd_lane_edge.sv:47: u_lane3.u_edge.g_word[1].word[5] stuck at 1 (Yosys's $dff, pin Q, bit 5 of 64)
+
+The two ring bits are band 14, bit 6, of ring slot 1 in lane 1 and band 4,
+bit 5, of slot 0 in lane 3. A ring sample reaches only the column-0 point
+of two strips in four, and there it moves the band value by its weight
+times the bit (35 or 5 for the first, 1.5 or 2.5 for the second, before
+rounding). We ran the model over every case frame and the coefficient
+scene with each of the 6,144 single stuck ring bits of lanes 1 to 3. Only
+3,362 of them changed a result word. Where the bit had the other value,
+the band was mostly not part of a fitted peak, and where it was, the
+peak's curvature was too large for the offset to move.
+
+The tag mutant inverts the divide stage's tag bit at every ``clk_half``
+edge without a load. ``res_tag`` samples it after six such edges, so it
+never differs while ``test_mode`` is low, as the release 1.1 record above
+found for the same mutant. With ``test_mode`` high each half phase lasts
+two ``clk_core`` edges, and lane 3's tag then differs from the other
+lanes' in most rounds.
+
+The fix is the seam testbench ``tb/hsd_seam_tb.sv`` (doc/verification.rst,
+Seam tests), with the edge ring scene of ``model/gen_edge_ring_scene.py``,
+whose model check shows all 6,144 ring bits, and a run in scan capture
+that checks ``TAG_ERR``. Each mutant, patched into a copy of the RTL in the
+drawn lane only, fails a run::
+
+   u_lane1 word 7 bit 38 at 1, test=edge_ring:
+   BENCH FAIL 321927.3 ns: point row 13 column 128: expected 40fa200000000000 (first 0 valid 10 clipped 0 h0 0fa20 h1 00000 t 00000), got 60fa20dadd8820c0 (first 0 valid 11 clipped 0 h0 0fa20 h1 dadd8 t 820c0)
+   u_lane3 word 1 bit 5 at 1, test=edge_ring:
+   BENCH FAIL 321961.8 ns: point row 13 column 384: expected 40fa200000000000 (first 0 valid 10 clipped 0 h0 0fa20 h1 00000 t 00000), got 60fa20000000a00d (first 0 valid 11 clipped 0 h0 0fa20 h1 00000 t 0a00d)
+   u_lane3 divide_tag[0], test=capture_tags:
+   BENCH FAIL 35073.3 ns: irq raised in a run that expects no status event
+   BENCH FAIL 90919.9 ns: only 0 words left the result port, so few rounds were judged
+   BENCH FAIL 90943.3 ns: STATUS reads 00000004, TAG_ERR set with the divider bypassed
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``signoff run signoff/hsd.toml``, ``-j 3``
+     - before (``929ec82``)
+     - with the seam testbench
+   * - all (bar 26 of 30)
+     - 27 caught, 2 equivalent
+     - 30 caught, 2 equivalent
+   * - control (bar 14 of 20)
+     - 20 caught, 2 equivalent
+     - 20 caught, 2 equivalent
+   * - items in ``coverage/uncovered.txt``
+     - 7
+     - 1 (the ``TAG_ERR`` event)
+   * - bench, coverage, mutants
+     - 234 s, 248 s, 830 s
+     - 245 s, 276 s, 796 s
+   * - whole run
+     - 13 min 52 s
+     - 13 min 19 s
+
+The lane partition's draw with the seam benches added catches 28 of 30 and
+17 of 20, and no mutant of it was first caught by the new runs. Its five
+survivors are the ones discussed above for release 1.1 under new numbers:
+1 (``done`` stuck at 1 in the found flag), 20 and 108 (``column_zero``
+without reset, and inverted while the lane is disabled), 93 (``res_tag``
+loaded at every edge) and 110 (``stat_sof`` without reset). With the
+mutant in all four lanes the tags still agree in scan capture, so
+``test=capture_tags`` does not reach 93 either.
+
+Not run: the lane draw without the seam benches, the seam benches on the
+netlists (``gatesim`` takes no extra bench) and under Icarus. The ring
+bits of lane 0 feed no result, since lane 0 uses its own stacks at column
+0.

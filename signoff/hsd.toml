@@ -98,6 +98,13 @@ top = "hsd_registers_tb"
 files = ["tb/hsd_registers_tb.sv"]
 plusargs = { registers_seams = "" }
 
+# Lane seams (doc/verification.rst, Seam tests): every edge ring bit in a result, and the lanes' tags with the
+# divider bypassed
+[[extra_bench]]
+top = "hsd_seam_tb"
+files = ["tb/hsd_seam_tb.sv"]
+plusargs = ["+test=edge_ring", "+test=capture_tags"]
+
 # DR13: a gate over registers that another load writes
 [[fault]]
 patch = "tests/faults/dark_shared_gate.patch"

@@ -107,3 +107,11 @@ files = ["rtl/hsd_ahb.sv", "rtl/hsd_calib.sv", "rtl/hsd_clock_gate.sv", "rtl/hsd
   "rtl/hsd_merge.sv", "rtl/hsd_out.sv", "rtl/hsd_out_fifo.sv", "rtl/hsd_sequencer.sv", "rtl/hsd_sram_1024x32.sv",
   "rtl/hsd_thickness.sv", "rtl/hsd.sv", "tb/hsd_registers_tb.sv"]
 plusargs = { registers_seams = "" }
+
+# The seam runs of the top, with the lane's mutants in all four lanes
+[[extra_bench]]
+top = "hsd_seam_tb"
+files = ["rtl/hsd_ahb.sv", "rtl/hsd_calib.sv", "rtl/hsd_clock_gate.sv", "rtl/hsd_clocks.sv", "rtl/hsd_config_bridge.sv",
+  "rtl/hsd_merge.sv", "rtl/hsd_out.sv", "rtl/hsd_out_fifo.sv", "rtl/hsd_sequencer.sv", "rtl/hsd_sram_1024x32.sv",
+  "rtl/hsd_thickness.sv", "rtl/hsd.sv", "tb/hsd_seam_tb.sv"]
+plusargs = ["+test=edge_ring", "+test=capture_tags"]

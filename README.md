@@ -88,8 +88,8 @@ same build.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `hsd.sv` and `hsd_lane.sv` are the two levels |
-| `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tb/` | top-level testbench, the divider phase bench, the four-state check and the scan shift bench |
+| `model/` | bit-exact reference model and the generators of `tests/cases/` |
+| `tb/` | top-level testbench, the register and lane seam benches, the divider phase bench, the four-state check and the scan shift bench |
 | `tests/cases/` | generated bench inputs and expected results; `tests/faults/` deliberate faults that the own checks must catch |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library: `common/`, and per block setup, floorplan, pins, macros, power grid, clock and ECO files |
