@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began,
 by reviewers who had no part in it and worked concrete cases through it.
-A second review of the plan during design found DR10 to DR12. Each row
+A second review of the plan during design found DR10 to DR12, and the
+review of the plan of release 1.2 found DR13 and DR14. Each row
 gives the failing case they showed, its severity, the fix that the
 specification in :doc:`plan` now carries, and the test or run that covers
 it. The last column names the check; :doc:`verification` and ``runs/`` say
@@ -163,6 +164,45 @@ whether it has run and with what result.
      - Bench run ``restart`` (twelve restarts at spread phases, with a
        calibration write, a read or nothing between), seen to fail on the
        earlier design.
+   * - DR13
+     - The first plan of release 1.2 gated the configuration by coefficient
+       group and the edge ring by slot, and took out every gated register's
+       multiplexer. Sixteen dark writes of 100, 104, up to 160 then leave all
+       sixteen dark registers at 160, and a ring slot that takes one 64-bit
+       word per sensor row ends up holding the row-3 word four times: 1,152
+       wrong points a frame in column 0 of lanes 1 to 3, with no status.
+     - high
+     - A gate serves only registers written by the same load: each
+       coefficient, each ring word, each window stack, each bank's capture
+       registers, each FIFO entry, each AHB register, the bridge's hold
+       groups. A register whose gate could open for another load keeps its
+       multiplexer (:doc:`plan`, Clock gating).
+     - Register bench ``hsd_registers_tb`` (``scripts/registers_check.sh``):
+       a distinct word in every AHB register, read back, every byte and
+       halfword write refused, 128 distinct coefficients checked by a frame
+       against the model, writes to the unmapped words above them, then the
+       ``seams`` frames, on the RTL in CI and on the final netlists in
+       ``make signoff``. Seen to fail on one gate over a lane's dark
+       coefficients (``tests/faults/dark_shared_gate.patch``, also a fault
+       of the sign-off).
+   * - DR14
+     - The insertion budget (0.6 ns root and divider gate, 1.6 ns trunk,
+       2.4 ns in the lane, 4.6 ns against 5.1 ns) has no line for a second
+       ``sg13g2_slgcp_1`` in front of a gated lane register. About 0.5 ns
+       below a branch buffer, a gated register reaches about 5.1 ns, and
+       keeping the crossing skew moves the whole lane and the top's matched
+       sinks, or the lane result to merge path loses that much setup.
+     - medium
+     - Each gate takes the place of the branch buffer that feeds its group,
+       and its delay at its real load is a budget line of its own, inside
+       the lane's 2.4 ns. The lane's trees are balanced through the gates,
+       and the top's matched sinks follow the lane's mean register latency
+       from its slow view (:doc:`plan`, Timing).
+     - ``make clock-check`` on the routed build: the insertion of every
+       gated sink against 5.1 ns, with a deliberate fault
+       (``tests/faults/gated_group_late.tcl``), the skew at every crossing
+       and the lane clock window. ``make flat-timing``: the lane result to
+       merge path of every lane in both modes at both corners.
 
 The review also corrected one figure with no failing case: the macros'
 setup of about 0.9 ns applies to ``A_MEN`` and ``A_WEN``, while data and

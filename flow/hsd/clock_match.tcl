@@ -203,4 +203,12 @@ foreach {clock lane_clock lane_pin} {clk_core clk_core clk_core clk_half clk_hal
 }
 
 detailed_placement
+
+# Timing repair
+# With both corners in one session, a divided clock takes the slow corner's latency up to its divider at the fast
+# corner too, so an output port on a divided clock reads a hold requirement that sign-off, one corner at a time, never
+# sees (out_data[14] in top run 10: 3.92 ns, against 1.67 ns with the fast corner alone). The repair leaves the output
+# ports' hold to the ECO stage, which times each corner in a session of its own (flow/common/eco_measure.tcl).
+set_false_path -hold -to [all_outputs]
 source $::env(FLOW_DIR)/common/post_cts.tcl
+reset_path -hold -to [all_outputs]

@@ -51,10 +51,13 @@ export CAP_MARGIN = 30
 export SLEW_MARGIN = 30
 
 # Clock tree
-# The top repairs hold to 0.2 ns before routing, since its bands have room for the buffers. The calibration macros'
-# data inputs get delay cells to 0.6 ns on placement estimates, the margin measured at the lane's banks, whose hold
-# time rises as the routed slew falls (flow/hsd_lane/config.mk).
-export HOLD_SLACK_MARGIN = 0.20
+# Of top run 10's 2,252 hold delay cells, 14 were needed where sign-off looks (runs/flow_cells.rst). A margin of 0.2 ns
+# put one on nearly every scan path, whose hold needs none at the 0.05 ns uncertainty of either mode, so the top takes
+# the lane's 0.05 ns, and the ECO stage mends what the extraction shows. The output ports' hold is left to the ECO
+# stage (flow/hsd/clock_match.tcl). The calibration macros' data inputs get delay cells to 0.6 ns on placement
+# estimates, the margin measured at the lane's banks, whose hold time rises as the routed slew falls
+# (flow/hsd_lane/config.mk).
+export HOLD_SLACK_MARGIN = 0.05
 export HSD_MACRO_HOLD_MARGIN = A_DIN* 0.60 * 0.20
 
 # Clock trunks and matching
