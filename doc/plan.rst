@@ -666,7 +666,32 @@ the registers that launch and capture there.
 
 The budget from the ``clk_core`` pin to a lane register is about 0.6 ns
 for the root and gate, 1.6 ns for the trunk and 2.4 ns inside the lane,
-4.6 ns against the limit of 5.1 ns. ``hclk`` stays in the centre, within
+4.6 ns against the limit of 5.1 ns. Inside the lane, a gated register's
+2.4 ns is shared as follows (slow corner, placement estimates of lane
+run 11's tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget
+     - lane run 11
+   * - lane pin to the gate's clock pin (balance buffers, tree levels)
+     - 1.3 ns
+     - 0.9 to 1.1 ns
+   * - the gate, ``sg13g2_slgcp_1`` at its subtree's root
+     - 0.2 ns
+     - 0.17 to 0.19 ns
+   * - the gate's subtree, four to six levels of ``sg13g2_buf_8``
+     - 0.9 ns
+     - 0.5 to 0.9 ns
+   * - total
+     - 2.4 ns
+     - 1.7 to 2.2 ns
+
+An ungated register spends the gate's line in the tree's extra level, and
+the gate balance of the tree stage (``flow/common/post_cts.tcl``) delays
+a gated group that arrives early. ``hclk`` stays in the centre, within
 3.0 ns. The figures reached are in ``runs/``.
 
 Timing

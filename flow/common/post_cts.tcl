@@ -47,16 +47,22 @@ proc hsd_gate_sinks { gate } {
 
 if { [env_var_exists_and_non_empty HSD_GATE_BALANCE] } {
   # Gated groups against their clock
-  # The tree builder balances each gate's subtree against the rest of its clock only coarsely: a shallow subtree, such
-  # as a bank's 64 capture registers, arrives early. Each gate whose registers' mean arrival lies more than
-  # HSD_GATE_BALANCE (ns) ahead of its clock's mean after the tree gets delay buffers in front of its clock pin, one a
-  # round. The clock's mean is taken once, since the delayed groups raise it.
+  # The tree builder balances each gate's subtree against the rest of its clock only coarsely, and the gated groups
+  # arrive early. Each gate whose registers' mean arrival lies more than HSD_GATE_BALANCE (ns) ahead of the mean of its
+  # clock's ungated registers after the tree gets delay buffers in front of its clock pin, one a round. The ungated
+  # registers hold the input port registers, whose hold the port budgets count from the mean arrival.
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
   set gates {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" } {
       dict set gates [$inst getName] [hsd_gate_sinks $inst]
+    }
+  }
+  set gated {}
+  dict for {name sinks} $gates {
+    foreach sink $sinks {
+      dict set gated $sink 1
     }
   }
   set added 0
@@ -71,9 +77,11 @@ if { [env_var_exists_and_non_empty HSD_GATE_BALANCE] } {
         set value [expr { [dict get $corners slow] * 1e9 }]
         dict set pin_arrival [get_full_name $pin] $value
         dict set clock_of [get_full_name $pin] $clock
-        lappend values $value
+        if { ![dict exists $gated [get_full_name $pin]] } {
+          lappend values $value
+        }
       }
-      if { $round == 0 } {
+      if { $round == 0 && [llength $values] } {
         dict set clock_mean $clock [expr { [::tcl::mathop::+ {*}$values] / [llength $values] }]
       }
     }
@@ -88,7 +96,7 @@ if { [env_var_exists_and_non_empty HSD_GATE_BALANCE] } {
       set target [dict get $clock_mean [dict get $clock_of [lindex $timed 0]]]
       if { $target - $mean > $::env(HSD_GATE_BALANCE) } {
         lappend early $name
-        utl::info FLW 955 [format "round %d: %s registers at %.3f ns, clock mean %.3f ns (slow)" $round $name $mean $target]
+        utl::info FLW 955 [format "round %d: %s registers at %.3f ns, ungated %.3f ns (slow)" $round $name $mean $target]
       }
     }
     if { [llength $early] == 0 } {

@@ -41,10 +41,11 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 # at the pins inside the lane clock window of the constraints (doc/plan.rst, Clocking).
 export HSD_BALANCE = clk_core clk_half
 
-# A gated group's tree is balanced against the rest of its clock only coarsely. On lane run 11 the 256 capture
-# registers arrived 0.07 ns ahead of clk_core's mean (0.20 ns for the earliest) and 0.12 ns ahead of the window that
-# they feed, and the capture to window crossing took 204 of the 442 hold buffers after the tree. A gate whose group
-# is more than a third of a delay buffer ahead of its clock's mean gets one in front.
+# A gated group's tree is balanced against the rest of its clock only coarsely. On lane run 11 the gated groups came
+# out 0.05 to 0.1 ns ahead of the ungated registers, the capture to window crossing took 204 of the 442 hold buffers
+# after the tree, and the input ports, whose budgets count from the mean arrival, took 30 more at the pins, where
+# global route then overflowed. A gate whose group is more than a third of a delay buffer ahead of the ungated
+# registers of its clock gets delay buffers in front (flow/common/post_cts.tcl).
 export HSD_GATE_BALANCE = 0.05
 
 # Bank inputs before the first route
