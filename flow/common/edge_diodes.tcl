@@ -71,3 +71,6 @@ puts "edge_diodes: $diodes diodes on [llength [lsort -unique $edge_nets]] nets"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Global-route capacity once more, now that the banks stand where the pin gap's adjustment can find them
+source $::env(FASTROUTE_TCL)
