@@ -173,5 +173,61 @@ if { [env_var_exists_and_non_empty HSD_MACRO_HOLD_MARGIN] } {
   utl::info FLW 953 "$added delay cells in front of macro inputs under $::env(HSD_MACRO_HOLD_MARGIN) ns of hold on placement estimates"
 }
 
+# Input hold cells behind the port buffers
+# The repair puts an input's hold delay cells between the port and its port buffer, in the pin row. Lane run 11 had
+# about 30 there, and global route overflowed in the lane's pin gap. Each such chain is moved behind the port buffer,
+# beside the registers that it feeds, with the same cells on the same path.
+set block [ord::get_db_block]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  if { $port_net eq "NULL" || [$bterm getIoType] ne "INPUT" } {
+    continue
+  }
+  set iterms [$port_net getITerms]
+  if { [llength $iterms] != 1 } {
+    continue
+  }
+  set chain {}
+  set inst [[lindex $iterms 0] getInst]
+  while { [string match hold* [$inst getName]] } {
+    lappend chain $inst
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    if { [llength $loads] != 1 } {
+      set chain {}
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+  }
+  if { [llength $chain] == 0 || ![string match input* [$inst getName]] } {
+    continue
+  }
+  set port_buffer $inst
+  set first [lindex $chain 0]
+  set chain_out [[[lindex $chain end] findITerm X] getNet]
+  set buffer_out [[$port_buffer findITerm X] getNet]
+  set loads [lmap iterm [$buffer_out getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  [$port_buffer findITerm A] disconnect
+  [$port_buffer findITerm A] connect $port_net
+  [$first findITerm A] disconnect
+  [$first findITerm A] connect $buffer_out
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $chain_out
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr { [::tcl::mathop::+ {*}$xs] / [llength $xs] }]
+  set y [expr { [::tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  foreach cell $chain {
+    $cell setLocation $x $y
+  }
+  incr moved
+}
+utl::info FLW 957 "$moved input hold chains moved behind their port buffers"
+
 detailed_placement
 check_placement -verbose
