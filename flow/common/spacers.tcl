@@ -53,6 +53,10 @@ proc hsd_restore_spacers { spacers } {
     incr restored
   }
   global_connect
+
+  # The placer keeps its own picture of the rows from its last command and fills over cells made since, so the check
+  # reads the rows afresh before any later filler_placement.
+  check_placement
   utl::info FLW 975 "spacers: $restored of [llength $spacers] fill and decap cells put back"
   return $restored
 }
