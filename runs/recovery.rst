@@ -198,3 +198,58 @@ flow takes it (``CTS_BUF_LIST`` in ``flow/hsd_lane/config.mk``). The
 subtrees are large for their size, about 19 buffers for each of the 56
 gates, because a ring word's or a stack's flops lie along the whole bank
 row. They toggle only when their gate opens.
+
+Lane run 11: the gated lane to global route
+-------------------------------------------
+
+Lane run 11 builds the gated RTL with the buffer list, shared ties and the
+decaps before detailed routing, at ``NUM_CORES=8``, and was restarted at
+the stage that each fix below changed.
+
+**Outline.** Synthesis fell from 22,386 to 18,310 cells, and the lane's
+outline, which the floorplan derived from the netlist, came out 1,183 um
+high instead of 1,228.5 um. The floorplan now keeps release 1.1's 323
+rows and stops if a netlist needs more (it needs 1,172.6 um at 53%).
+
+**Tree root.** The gates' clock pins are sinks of their own tree for the
+tree builder, so the ``clk_half`` port drove two roots and the balance
+stopped (FLW-0950). Its delay buffers now go after the port.
+
+**Gated groups early.** The tree builder balances each gate's subtree
+against the ungated registers only coarsely. After the tree the gated
+groups of ``clk_core`` came out 0.05 to 0.1 ns ahead of the ungated ones
+(capture 1.897 ns, edge ring 1.924 ns, the ungated units 2.05 to 2.10 ns,
+slow corner), and the hold repair took 442 cells, 204 of them on the
+capture to window crossing:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 542 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 442 hold buffers.
+
+A gate whose group lies more than 0.05 ns ahead of its clock's ungated
+registers now gets a delay buffer in front of it (48 buffers in two
+rounds). Measured against the clock's mean, which the delayed groups
+themselves raise, the first version chased its own target for six rounds
+and 51 buffers, and was dropped.
+
+**Pin gap.** Global route then overflowed by one to seven gcells in the
+60 um between the southern banks, where about 100 pins enter, always at
+gcells beside a bank's edge whose few tracks the Metal3 reserve rounds
+down to none:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+   	srcs: net:cfg_data[9]
+   	comment: capacity:0 usage:1 overflow:1
+   	bbox = (784.8000, 28.8000) - (792.0000, 36.0000) on Layer -
+
+The cells in the pin row showed the cause: 30 to 38 hold delay cells sat
+between input ports and their port buffers, against 11 to 13 in release
+1.1. A region adjustment can only take capacity away, reading the layer
+adjustments a second time underflows them (GRT-0114), and letting global
+route end with the overflow failed in ORFS's incremental route after the
+repair (GRT-0232). The tree stage now moves each such chain behind its
+port buffer, beside the registers that it feeds, with the same cells on
+the same path (95 chains), and global route ends with no overflow.

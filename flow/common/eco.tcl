@@ -255,7 +255,7 @@ if { ![design_is_routed] } {
   error "ECO left unrouted nets"
 }
 
-filler_placement $::env(FILL_CELLS)
+hsd_fill_gaps $::env(FILL_CELLS)
 global_connect
 check_placement
 

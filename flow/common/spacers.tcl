@@ -60,3 +60,72 @@ proc hsd_restore_spacers { spacers } {
   utl::info FLW 975 "spacers: $restored of [llength $spacers] fill and decap cells put back"
   return $restored
 }
+
+# Fill of every gap left in the rows
+# filler_placement works from the placer's own picture of the rows, taken at its last command, and so filled over the
+# spacers put back since (DPL-0005 and DPL-0033 on lane run 11's ECO, 77,849 overlaps). This fill reads the rows from
+# the database: each gap between placed cells, macros and placement blockages takes the widest fill cells that fit.
+proc hsd_fill_gaps { names } {
+  set block [ord::get_db_block]
+  set masters [lsort -integer -decreasing -index 0 [lmap name $names {
+    set master [[ord::get_db] findMaster $name]
+    list [$master getWidth] $master }]]
+
+  # Rows by their bottom edge; every row has the same height
+  set rows {}
+  foreach row [$block getRows] {
+    dict set rows [[$row getBBox] yMin] [list $row {}]
+  }
+  set row_bottoms [lsort -integer [dict keys $rows]]
+  set first_row [lindex $row_bottoms 0]
+  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+  set boxes [lmap inst [$block getInsts] { expr { [$inst isPlaced] ? [$inst getBBox] : [continue] } }]
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  foreach box $boxes {
+    set low [expr { max(0, ([$box yMin] - $first_row) / $row_height) }]
+    set high [expr { ([$box yMax] - 1 - $first_row) / $row_height }]
+    for { set index $low } { $index <= $high } { incr index } {
+      set bottom [expr { $first_row + $index * $row_height }]
+      if { [dict exists $rows $bottom] } {
+        set entry [dict get $rows $bottom]
+        dict set rows $bottom [list [lindex $entry 0] [concat [lindex $entry 1] [list [list [$box xMin] [$box xMax]]]]]
+      }
+    }
+  }
+
+  set count 0
+  dict for {bottom entry} $rows {
+    lassign $entry row spans
+    set x [[$row getBBox] xMin]
+    set row_end [[$row getBBox] xMax]
+    lappend spans [list $row_end $row_end]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span start end
+      while { $x < min($start, $row_end) } {
+        set gap [expr { min($start, $row_end) - $x }]
+        set placed 0
+        foreach candidate $masters {
+          lassign $candidate width master
+          if { $width <= $gap } {
+            set inst [odb::dbInst_create $block $master FILLER_GAP_$count]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $bottom
+            $inst setPlacementStatus PLACED
+            incr count
+            set x [expr { $x + $width }]
+            set placed 1
+            break
+          }
+        }
+        if { !$placed } {
+          break
+        }
+      }
+      set x [expr { max($x, $end) }]
+    }
+  }
+  global_connect
+  utl::info FLW 976 "$count fill cells in the gaps of the rows"
+}
