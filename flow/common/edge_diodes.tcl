@@ -71,13 +71,3 @@ puts "edge_diodes: $diodes diodes on [llength [lsort -unique $edge_nets]] nets"
 global_connect
 detailed_placement
 check_placement -verbose
-
-# Global route of the lane
-# About 100 lane pins enter through the 60 um between the two southern banks, and a gcell at a bank's edge keeps only a
-# track or two beside the macro's blockage, which the Metal3 reserve of layers.tcl rounds down to none. From lane run 11
-# on, with 30 hold cells at the input ports, global route ended there with one to six gcells over on pin nets, and a
-# region adjustment can only take capacity away. The lane's global route may end with such overflow, and the
-# detailed route, which sees the real tracks, must then finish with no violation.
-if { [[ord::get_db_block] getName] eq "hsd_lane" } {
-  set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
-}
