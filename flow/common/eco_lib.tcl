@@ -96,20 +96,16 @@ proc pin_margin { margins pin } {
 }
 
 # Delay cells in series in front of each macro input whose hold slack is under the margin, one at a time while it is;
-# OFFSETS, where given, adds to the margin of the pins that it names.
 # none where setup would be left with less than 1 ns. The first cell drives the pin, and each further one goes in front
 # of the one before, so that the pin always sees the smallest cell's output slew (a larger delay cell at the pin left
 # 0.65 ns of slew against the banks' 0.6 ns). Returns the number of cells.
-proc mend_macro_inputs { margins prefix { offsets {} } } {
+proc mend_macro_inputs { margins prefix } {
   set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set added 0
   set index 0
   foreach iterm [macro_pins INPUT] {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set margin [pin_margin $margins [[$iterm getMTerm] getName]]
-    if { [dict exists $offsets $name] } {
-      set margin [expr { $margin + [dict get $offsets $name] }]
-    }
     if { [pin_hold_slack $name] >= $margin } {
       continue
     }

@@ -7,8 +7,6 @@
 #                           arrival reaches that of LATE (slow corner, placement estimates)
 #   HSD_MACRO_HOLD_MARGIN   after the repair, delay cells in front of each macro input whose hold slack on placement
 #                           estimates is under this margin (ns), so that the first detailed route carries them
-#   HSD_MACRO_HOLD_ROUTED   1: each macro input's margin grows by what the placement estimate reads above a global
-#                           route (HSD_ROUTING_LAYERS names the layers, which ORFS clears in this stage)
 set ::clock_tree_built 1
 read_sdc $::env(HSD_SDC)
 source /opt/signoff/sdc.tcl
@@ -65,36 +63,8 @@ if { [env_var_exists_and_non_empty HSD_BALANCE] } {
 repair_timing_helper
 
 if { [env_var_exists_and_non_empty HSD_MACRO_HOLD_MARGIN] } {
-  # Estimate error at the macro inputs
-  # The placement estimate gives the long nets into the macros several times their routed slew, which delays the data
-  # and lowers the macros' hold requirement, so it reads some pins' hold slack up to 0.5 ns above the route. Where
-  # HSD_MACRO_HOLD_ROUTED is 1, each pin is timed again on a global route, and its margin grows by whatever the
-  # estimate reads above that. The delay cells then go in on placement estimates as before.
-  set offsets [dict create]
-  if { [env_var_equals HSD_MACRO_HOLD_ROUTED 1] } {
-    estimate_parasitics -placement
-    set estimated [dict create]
-    foreach iterm [macro_pins INPUT] {
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set slack [pin_hold_slack $name]
-      if { $slack < 1e6 } {
-        dict set estimated $name $slack
-      }
-    }
-    lassign $::env(HSD_ROUTING_LAYERS) ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER)
-    source $::env(FASTROUTE_TCL)
-    global_route -allow_congestion
-    estimate_parasitics -global_routing
-    set largest 0.0
-    dict for {name slack} $estimated {
-      set offset [expr { max(0.0, $slack - [pin_hold_slack $name]) }]
-      dict set offsets $name $offset
-      set largest [expr { max($largest, $offset) }]
-    }
-    utl::info FLW 955 [format "macro inputs: the placement estimate reads hold up to %.3f ns above the global route" $largest]
-  }
   estimate_parasitics -placement
-  set added [mend_macro_inputs $::env(HSD_MACRO_HOLD_MARGIN) cts_macro_hold $offsets]
+  set added [mend_macro_inputs $::env(HSD_MACRO_HOLD_MARGIN) cts_macro_hold]
   utl::info FLW 953 "$added delay cells in front of macro inputs under $::env(HSD_MACRO_HOLD_MARGIN) ns of hold on placement estimates"
 }
 

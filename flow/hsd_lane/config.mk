@@ -39,11 +39,6 @@ export HSD_BALANCE = clk_core clk_half
 # On lane run 4, the bank data inputs' hold slack fell by up to 0.53 ns from the placement estimate to the routed
 # extraction (median 0.16 to 0.31 ns a bank): the estimate gives their long nets about three times the routed slew
 # and wire delay, and the banks' hold time rises as the slew falls. The address and control pins moved by 0.05 ns at
-# most. Delay cells go in front of each pin after the tree, so that the first detailed route carries most of them. A
-# flat margin of 0.60 ns on the estimate put about seven times the delay that the routed lane needed in front of the
-# data inputs, so each pin's margin of 0.15 ns is now taken over a global route of the tree database
-# (HSD_MACRO_HOLD_ROUTED). Global route still reads the data inputs' hold a median 0.20 ns (at most 0.44 ns) above
-# the extraction, and the ECO stage mends the pins that this leaves under its 0.15 ns (runs/flow_cells.rst).
-export HSD_MACRO_HOLD_MARGIN = 0.15
-export HSD_MACRO_HOLD_ROUTED = 1
-export HSD_ROUTING_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+# most. Delay cells go in front of each pin under these margins after the tree, so that the first detailed route
+# carries them and the ECO stage has little left to mend (runs/closure.rst).
+export HSD_MACRO_HOLD_MARGIN = A_DIN* 0.60 * 0.15
