@@ -166,11 +166,14 @@ if { [env_var_exists_and_non_empty dbProcessNode] } {
   lappend route_args -db_process_node $::env(dbProcessNode)
 }
 detailed_route {*}$route_args
-if { [check_antennas] } {
+# Each reroute can break an antenna rule again, so the repair goes round until none is left, as after the first route.
+set rounds 0
+while { [check_antennas] && $rounds < 5 } {
   set spacers [hsd_lift_spacers]
   repair_antennas
   hsd_restore_spacers $spacers
   detailed_route {*}$route_args
+  incr rounds
 }
 if { ![design_is_routed] } {
   error "trunk trim left unrouted nets"
