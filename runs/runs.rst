@@ -261,6 +261,28 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - 0
      - 268,475
      - :doc:`release`
+   * - lane-11
+     - hsd_lane
+     - ``7597bde`` (flow of ``ed3b818``)
+     - GDS with shared ties and decaps (ECO and final run again after the fill fix); placement, routing, drc, lvs and antenna pass
+     - +0.056 (flow, extracted)
+     - 0
+     - +0.010 (flow, extracted)
+     - n/a
+     - 0
+     - 491,018
+     - :doc:`flow_cells`
+   * - lane-12
+     - hsd_lane
+     - ``7597bde`` (flow of ``035b547``, reverted)
+     - lane-11's placement to GDS, bank input hold over a global route; antenna fails at two ECO delay cells
+     - +0.198 (flow, extracted)
+     - 0
+     - +0.008 (flow, extracted)
+     - n/a
+     - 0 (router)
+     - 484,432
+     - :doc:`flow_cells`
 
 Function runs (bench, mutants) are in :doc:`function`. ``notes_flow.md``
 keeps the raw notes of the first flow runs: commands, stage times and
