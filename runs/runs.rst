@@ -272,6 +272,39 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - n/a
      - n/a
      - :doc:`antenna_values`
+   * - lane-12
+     - hsd_lane
+     - ``7597bde`` (flow of ``ed3b818``)
+     - GDS with shared ties and decaps (ECO and final run again after the fill fix); placement, routing, drc, lvs and antenna pass
+     - +0.056 (flow, extracted)
+     - 0
+     - +0.010 (flow, extracted)
+     - n/a
+     - 0
+     - 491,018
+     - :doc:`flow_cells`
+   * - lane-13
+     - hsd_lane
+     - ``7597bde`` (flow of ``035b547``, reverted)
+     - lane-12's placement to GDS, bank input hold over a global route; antenna fails at two ECO delay cells
+     - +0.198 (flow, extracted)
+     - 0
+     - +0.008 (flow, extracted)
+     - n/a
+     - 0 (router)
+     - 484,432
+     - :doc:`flow_cells`
+   * - lane-11
+     - hsd_lane
+     - RTL of ``a54db09`` with ``33d2a73`` (flow of ``c0e706d``)
+     - gated RTL, ``buf_4``/``buf_8`` tree, ties and decaps: detailed route with no violation; ECO stage run again with the new fill at the end of the round
+     - +0.490 (flow, extracted, before ECO)
+     - n/a
+     - -0.144 (flow, extracted, before ECO)
+     - 0
+     - 0 (router)
+     - n/a
+     - :doc:`recovery`
 
 Function runs (bench, mutants) are in :doc:`function`. ``notes_flow.md``
 keeps the raw notes of the first flow runs: commands, stage times and

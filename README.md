@@ -38,6 +38,41 @@ off by one `make signoff NUM_CORES=8` from a clean clone of `636286d`,
 which passed at both levels with every own check and deliberate fault and
 reproduced the recorded figures ([runs/release.rst](runs/release.rst)).
 
+## Release 1.2, in progress
+
+Release 1.2 is the block's first power and area recovery, with the
+function, ports, outline and floorplan of release 1.1. Release 1.1 stays
+the last release until 1.2 passes, and builds from its commit `237699e`.
+What has landed, on `main`:
+
+- Clock gates behind `hsd_clock_gate`, test enable `scan_enable`: 56 in a
+  lane over 2,752 of its 3,643 flops (each coefficient, edge-ring word,
+  window stack and bank's capture registers) and 28 in the top over 1,281
+  flops (each FIFO entry, AHB register and bridge hold group), with the
+  recirculating multiplexers taken out. Lane synthesis fell from 22,386 to
+  18,310 cells. The reason is release 1.1's power report, read in
+  [runs/recovery.rst](runs/recovery.rst).
+- The locked testbench passes at both levels on the RTL, with coverage and
+  mutants (top 30 of 30 and 20 of 20). The register bench for DR13
+  (`scripts/registers_check.sh`) and the lane seam bench are new. The
+  register bench found that AHB writes to 0x300 to 0x3FC reached lanes 0
+  and 1, against `doc/interface.rst`; the decode is fixed.
+- Flow: the lane's tree from `sg13g2_buf_4`/`buf_8` instead of `buf_16`
+  everywhere, the lane outline frozen at release 1.1's, gated groups
+  balanced to their clock's ungated registers, shared tie cells (at most 8
+  pins within 32 um), decaps placed before detailed routing, antenna
+  values on the pins of the lane and hand-off abstracts, and the top's
+  hold repair at 0.05 ns with its output ports left to the ECO stage
+  ([runs/flow_cells.rst](runs/flow_cells.rst)).
+- The clock check reports every gated sink against 5.1 ns, and flat timing
+  the lane result to merge path (DR14).
+
+Lane run 11, the first build of the gated RTL, is routed with no
+violation; its ECO stage, sign-off and power were not finished in this
+round. The top of release 1.2 has not been through the flow. The power
+goals and the cell target are therefore open in `signoff/pending`, and
+the clean `make signoff` and the release runs of 1.2 are still to come.
+
 ## RTL freeze
 
 The RTL is frozen at commit `7597bde`, after the last changes that the
@@ -136,8 +171,10 @@ notes and [runs/handoff.rst](runs/handoff.rst) the hand-off runs.
 
 ## Open items
 
-`signoff/pending` is empty: neither `signoff` nor the project's own checks
-have an open item on the final build.
+`signoff/pending` lists release 1.2's open targets: the lane's and the
+block's power and the block's placed cells, none of which has been
+measured on a build of release 1.2 yet. Release 1.1's final build had no
+open item.
 
 - The trunk trim (`flow/hsd/trunk_trim.tcl`) measures and moves the lanes at
   the slow corner only, with a step of 0.148 ns taken from top run 9. The
