@@ -924,8 +924,10 @@ gives them, and the scan enable fan-out by tracing ``scan_enable``.
      - +6,035
 
 Tie cells are the largest item in the lane. A register without reset is
-mapped to the kit's flop with reset, its reset pin tied high, and the flow
-gives every tied pin its own tie cell. In the lane, 2,878 tie cells sit on
+mapped to the kit's flop with reset, its reset pin tied high, and in
+release 1.1 the flow gave every tied pin its own tie cell. From release 1.2
+a tie serves at most eight pins within 32 um (``flow/common/ties.tcl``,
+``runs/flow_cells.rst``). In release 1.1's lane, 2,878 tie cells sit on
 such reset pins (1,092 in the edge link, 1,024 in the window and 256 in the
 stack capture) and 828 on the banks' BIST, bit-mask and delay pins. In the
 top, 1,184 sit on reset pins, 1,024 of them on the FIFO storage. Hold delay
