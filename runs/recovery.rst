@@ -253,3 +253,62 @@ route end with the overflow failed in ORFS's incremental route after the
 repair (GRT-0232). The tree stage now moves each such chain behind its
 port buffer, beside the registers that it feeds, with the same cells on
 the same path (95 chains), and global route ends with no overflow.
+
+Lane run 11 after routing
+-------------------------
+
+Detailed routing ended with no violation, and the ECO stage, run again
+after the fill fix below, wrote the final database. The flow's own
+extraction still shows a hold miss, which the ECO stage does not mend
+outside the bank inputs and the listed ports, so lane run 11 is not a
+candidate for sign-off yet:
+
+.. code-block:: text
+
+   [INFO FLW-0930] before ECO: setup 0.490 ns, hold -0.144 ns, 0 slew or capacitance misses
+   [INFO FLW-0930] 5_route.odb, hsd_lane_func.sdc, extracted: setup 0.492 ns, hold -0.144 ns, 0 slew or capacitance misses
+
+The ECO's fill after routing first failed (DPL-0005, 77,849 overlaps,
+DPL-0033): ``filler_placement`` works from the placer's picture of the
+rows and filled over the decaps put back. The ECO and the trim now fill
+the gaps from the database (``hsd_fill_gaps`` in
+``flow/common/spacers.tcl``); on the rerun it placed 13 cells. The route
+stage was kept from the run before that change, since the change adds a
+procedure that the route stage never calls.
+
+Cells of lane run 11's final DEF (``scripts/size_report.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - lane run 9 (release 1.1)
+     - lane run 11
+   * - placed standard cells
+     - 30,608
+     - 24,141
+   * - of them flops / clock gates
+     - 3,706 / 0
+     - 3,643 / 56
+   * - logic
+     - n/a
+     - 13,326
+   * - ties
+     - 3,772
+     - 531
+   * - repair buffers
+     - 2,537
+     - 2,103
+   * - hold delay cells
+     - 1,147
+     - 1,275
+   * - clock tree buffers
+     - 1,230
+     - 1,590
+   * - decaps / fill
+     - 0 / 76,121
+     - 69,759 / 14,397
+
+Not run on lane run 11: sign-off, the own checks and the lane views. The
+lane's utilization at placement is 49.9% in release 1.1's outline, under
+the 53% +- 2 of the floorplan check, and stands in ``signoff/pending``.
