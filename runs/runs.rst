@@ -297,10 +297,10 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
    * - lane-11
      - hsd_lane
      - RTL of ``a54db09`` with ``33d2a73`` (flow of ``c0e706d``)
-     - gated RTL, ``buf_4``/``buf_8`` tree, ties and decaps: detailed route with no violation; ECO stage run again with the new fill at the end of the round
-     - +0.490 (flow, extracted, before ECO)
+     - gated RTL, ``buf_4``/``buf_8`` tree, ties and decaps, to GDS: detailed route with no violation, ECO run again with the new fill; hold still missed, not signed off
+     - +0.492 (flow, extracted, after ECO)
      - n/a
-     - -0.144 (flow, extracted, before ECO)
+     - -0.144 (flow, extracted, after ECO)
      - 0
      - 0 (router)
      - n/a
