@@ -312,3 +312,35 @@ Cells of lane run 11's final DEF (``scripts/size_report.py``):
 Not run on lane run 11: sign-off, the own checks and the lane views. The
 lane's utilization at placement is 49.9% in release 1.1's outline, under
 the 53% +- 2 of the floorplan check, and stands in ``signoff/pending``.
+
+Power of lane run 11
+--------------------
+
+``signoff run signoff/hsd_lane.toml --only power`` on lane run 11's final
+database, the same workload run and window as release 1.1 (typical
+corner), gives 14.20 mW against 38.07 mW, under the 26.5 mW target. It is
+a figure of a database that is not signed off (hold still missed), so the
+goal stays open in ``signoff/pending`` until a whole run passes
+(``runs/reports/hsd_lane_power_run11.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - lane run 9
+     - lane run 11
+   * - clock tree
+     - 18.49 mW
+     - 4.99 mW
+   * - sequential
+     - 14.72 mW
+     - 4.15 mW
+   * - combinational
+     - 1.87 mW
+     - 2.06 mW
+   * - banks
+     - 3.00 mW
+     - 3.00 mW
+   * - total
+     - 38.07 mW
+     - 14.20 mW

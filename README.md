@@ -67,9 +67,13 @@ What has landed, on `main`:
 - The clock check reports every gated sink against 5.1 ns, and flat timing
   the lane result to merge path (DR14).
 
-Lane run 11, the first build of the gated RTL, is routed with no
-violation; its ECO stage, sign-off and power were not finished in this
-round. The top of release 1.2 has not been through the flow. The power
+Lane run 11, the first build of the gated RTL, went to GDS with no router
+violation and 24,141 placed cells (30,608 in release 1.1). `signoff run
+--only power` reads 14.20 mW on it against 38.07 mW, under the 26.5 mW
+target, but it still misses hold by 0.144 ns on the flow's extraction and
+has not been signed off ([runs/recovery.rst](runs/recovery.rst)). Its
+placed utilization in the unchanged outline is 49.9%, under the 53% +- 2
+of the floorplan check, and is listed in `signoff/pending`. The top of release 1.2 has not been through the flow. The power
 goals and the cell target are therefore open in `signoff/pending`, and
 the clean `make signoff` and the release runs of 1.2 are still to come.
 
