@@ -9,6 +9,8 @@
 #   - delay cells in front of each SRAM input under HSD_ECO_HOLD_MARGIN of hold slack, judged in this session
 #     (HSD_ECO_MARGINS gives margins by pin name), or, where HSD_ECO_LISTS names files of pins and ports measured
 #     one corner and one mode a session (eco_measure.tcl), as many as each listed deficit needs
+#   - where HSD_ECO_REGISTER_MARGIN is set (without HSD_ECO_LISTS), delay cells in front of each register data pin
+#     under that margin of hold slack, judged in this session
 #   - repair_design on the nets that still break a slew or capacitance limit; where HSD_ECO_DESIGN_MARGIN is set (a
 #     percentage), it runs in every case with that margin on both limits, since sign-off's extraction reads some long
 #     nets a few percent heavier than this stage's
@@ -100,6 +102,46 @@ proc mend_listed { targets margins } {
   return $added
 }
 
+# Delay cells in front of each register data pin whose hold slack is under MARGIN, judged in this session, one at a
+# time while it is (at most three); the endpoints are taken before the first cell goes in. Returns the number of pins
+# and of cells.
+proc mend_register_inputs { margin prefix } {
+  set delay_cell sg13g2_dlygate4sd1_1
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $margin] {
+    set pin [get_property $path_end endpoint]
+    if { [get_property $pin is_port] } { continue }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[[$iterm getInst] getMaster] isBlock] } { continue }
+    lappend ends [list $iterm $pin]
+  }
+  set added 0
+  set index 0
+  foreach entry $ends {
+    lassign $entry iterm pin
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set target $iterm
+    set count 0
+    lassign [iterm_centre $iterm] x y
+    while { [get_property $pin slack_min] < $margin && $count < 3 } {
+      set load [expr { $count == 0 ? $pin : [get_pins [[$target getInst] getName]/A] }]
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $load] -location [list $x $y] \
+        -buffer_name ${prefix}_${index}_$count -net_name ${prefix}_${index}_${count}_net
+      set driver [[[$target getNet] getFirstOutput] getInst]
+      set target [$driver findITerm A]
+      incr count
+      incr added
+    }
+    set slack [get_property $pin slack_min]
+    if { $slack < $margin } {
+      utl::warn FLW 977 [format "%s: hold slack %.3f ns after %d delay cells" $name $slack $count]
+    }
+    incr index
+  }
+  return [list [llength $ends] $added]
+}
+
 # The cells that were there before the repair stay locked while the new and resized ones are legalized, a site clear
 # of their neighbours: a new cell abutting an old one took the old one's pin access (DRT-1231).
 proc legalize_new { before } {
@@ -129,7 +171,11 @@ proc legalize_new { before } {
 # What needs mending
 set targets [listed_targets]
 set hold_pins 0
+set register_margin [expr { [env_var_exists_and_non_empty HSD_ECO_REGISTER_MARGIN] ? $::env(HSD_ECO_REGISTER_MARGIN) : "" }]
 if { ![env_var_exists_and_non_empty HSD_ECO_LISTS] } {
+  if { $register_margin != "" && $hold_slack < $register_margin * 1e-9 } {
+    incr hold_pins
+  }
   foreach iterm [macro_pins INPUT] {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if { [pin_hold_slack $name] < [pin_margin $margins [[$iterm getMTerm] getName]] } {
@@ -169,7 +215,11 @@ if { [env_var_exists_and_non_empty HSD_ECO_LISTS] } {
   utl::info FLW 935 "ECO: $added delay cells in front of [dict size $targets] listed pins and ports"
 } else {
   set added [mend_macro_inputs $margins eco_hold]
-  utl::info FLW 935 "ECO: $added delay cells in front of $hold_pins macro inputs"
+  utl::info FLW 935 "ECO: $added delay cells in front of macro inputs"
+  if { $register_margin != "" } {
+    lassign [mend_register_inputs $register_margin eco_reg] pins cells
+    utl::info FLW 978 "ECO: $cells delay cells in front of $pins register inputs under $register_margin ns of hold slack"
+  }
 }
 
 if { $design_margin != "" } {
