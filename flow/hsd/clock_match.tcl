@@ -106,7 +106,11 @@ proc delay_until { inst_name prefix measure target } {
     [$inst findITerm A] connect $output
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
-    global_route -end_incremental
+    # The measurement routes may end over capacity, as the first one does (below): one vertical edge at the centre
+    # of the core (x 3,823 um, y 655 um) stayed one track over in release 1.2's first top trial, and the incremental
+    # route then stopped the stage (GRT-0116). The routes only estimate parasitics; the routing stage must end with
+    # none.
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     incr count
     set before $value
