@@ -215,4 +215,5 @@ detailed_placement
 # ports' hold to the ECO stage, which times each corner in a session of its own (flow/common/eco_measure.tcl).
 set_false_path -hold -to [all_outputs]
 source $::env(FLOW_DIR)/common/post_cts.tcl
-reset_path -hold -to [all_outputs]
+# OpenROAD has no reset_path; this removes the one exception above, and the stage's SDC is written without it.
+unset_path_exceptions -hold -to [all_outputs]
