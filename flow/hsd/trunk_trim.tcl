@@ -180,6 +180,14 @@ if { ![design_is_routed] } {
 }
 
 hsd_fill_gaps $::env(FILL_CELLS)
+# hsd_fill_gaps names its cells FILLER_GAP_<n> from 0, and the ECO stage calls it again on this database: with the
+# trim's names left, its first cell found the name taken (dbInst_create gave NULL) and stopped the stage in release
+# 1.2's first top run. The trim's cells therefore take names of their own.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match FILLER_GAP_* [$inst getName]] } {
+    $inst rename TRIM_[$inst getName]
+  }
+}
 global_connect
 check_placement
 
