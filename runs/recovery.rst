@@ -344,3 +344,84 @@ goal stays open in ``signoff/pending`` until a whole run passes
    * - total
      - 38.07 mW
      - 14.20 mW
+
+Lane run 14: hold on the extraction
+-----------------------------------
+
+Lane run 11 met hold at global route (+0.020 ns at ``u_window``, with the
+flow's 0.05 ns margin) and missed it by 0.144 ns on the ECO stage's
+extraction. The 377 endpoints under 0.05 ns were all ``u_window`` stack
+registers (``clk_half``, behind the window gates) fed straight from the
+``u_capture`` stack registers (``clk_core``, behind the bank gates). On the
+worst one, ``u_capture.stack[134]`` to ``u_window.lower_right[134]``, the
+placement estimate reads the net at 0.102 pF and the extraction at 0.052 pF,
+so the data arrived 0.1 ns later in the estimate than routed, and the
+sharper edge at D lowered the hold requirement less than the estimate
+assumed. The clock sides moved alike. The repair therefore has to be judged
+on the extraction, not on a larger margin everywhere before routing.
+
+The ECO stage (``flow/common/eco.tcl``) now puts delay cells in front of
+every register data pin under ``HSD_ECO_REGISTER_MARGIN`` of hold slack on
+the extraction, one at a time while the pin stays under the margin (the
+lane sets 0.06 ns in ``flow/hsd_lane/eco.tcl``). In a trial session on run
+11's routed database it placed 563 cells at 377 pins and left no pin under
+0.037 ns before the reroute.
+
+Lane run 14 is run 11's synthesis, placement and tree, routed again, since
+``flow/common/edge_diodes.tcl`` changed after run 11's route. The route
+repeated run 11's figures exactly (extraction before the ECO: setup +0.490
+ns, hold -0.144 ns). Lines of ``5_4_eco.log`` and ``5_4_extract_after.log``:
+
+::
+
+   [INFO FLW-0935] ECO: 3 delay cells in front of macro inputs
+   [INFO FLW-0978] ECO: 633 delay cells in front of 414 register inputs under 0.06 ns of hold slack
+   [INFO FLW-0946] ECO: 1311 nets on new or resized cells and their SRAMs, 672 of them lose their wires
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0930] 5_route.odb, hsd_lane_func.sdc, extracted: setup 0.494 ns, hold 0.045 ns, 0 slew or capacitance misses
+
+The whole ``signoff run signoff/hsd_lane.toml`` on run 14 (``-j 2``)
+passed 28 checks, among them slack, electrical, corners, routing, drc,
+lvs, antenna, ir, power, equivalence and coverage, with setup +0.544 ns,
+hold +0.056 ns and 14.222 mW. Two checks failed, neither on the layout:
+
+- ``goals``: the power goal passed, and the pending row that still listed
+  it had to go (``nothing fails under the pending row``). It is removed.
+- ``record``: the figures differ from release 1.1's in
+  ``runs/signoff.csv`` (cell area 456,250 against 513,090 um2, synthesis
+  18,306 against 22,386 cells, power 14.222 against 38.065 mW, setup
+  0.544 against 0.299 ns, 2,060 against 2,052 excepted endpoints). A
+  whole run with ``--record`` writes the new ones.
+
+Cells of run 14 by kind (``scripts/size_report.py``, which now counts the
+ECO's ``eco_reg_`` cells as hold delay): 24,774 placed, of them 1,908 hold
+delay cells (1,275 in run 11, and the ECO's 633), 2,103 repair buffers,
+531 ties and 1,590 clock buffers. Four lanes hold 99,096 placed cells,
+which leaves 20,904 for the top under the block's 120,000.
+
+Top trial on the lane's views after the tree
+--------------------------------------------
+
+While lane run 14 routed, the top of release 1.2 went through the flow (top
+run 12, a trial) in a
+separate build on lane views written from run 11's tree database
+(``LANE_VIEW_STAGE=4_cts``), to find what stops the top's own stages. It
+found two faults of the flow, both fixed before the top's real run:
+
+- The tree stage stopped in the clock matching with ``GRT-0116`` on the
+  first ``clk_half`` delay buffer: the measurement route had ended with
+  one vertical edge at the core's centre (x 3,823 um, y 655 um, capacity 19,
+  usage 20) one track over, which the first route allows and the
+  incremental ones did not. The incremental measurement routes now allow
+  it too (``flow/hsd/clock_match.tcl``); they only estimate parasitics, and
+  the routing stage must still end with none. Spreading the delay buffers
+  instead was tried first and stopped the same way, so it was not kept.
+- ``reset_path`` after the tree stage's repair is not an OpenROAD command.
+  ``unset_path_exceptions -hold -to [all_outputs]`` takes off the one
+  exception that keeps the output ports' hold for the ECO stage.
+
+With those, the trial went through routing, trunk trim and the ECO's four
+measurements; it was stopped in its ECO once the real run had passed it.
+Its lane latency at the slow corner (3.661 ns, from the tree database's
+estimates) was 0.5 ns over the routed lane's (3.157 ns), as the flow's
+notes warn for views taken after the tree, so none of its timing is used.

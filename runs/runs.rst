@@ -305,6 +305,28 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - 0 (router)
      - n/a
      - :doc:`recovery`
+   * - top-12 (trial)
+     - hsd
+     - RTL of ``a54db09`` with ``33d2a73`` (flow of ``a36ca6c`` and fixes), lane views of lane-11's tree database
+     - stopped at the tree stage (``GRT-0116`` in the clock matching, then ``reset_path``); after both fixes, through routing, trim and the ECO's measurements, then stopped; timing not used
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`recovery`
+   * - lane-14
+     - hsd_lane
+     - RTL of ``a54db09`` with ``33d2a73`` (flow of ``a36ca6c``)
+     - lane-11's tree routed again; ECO with 633 delay cells at 414 register inputs; GDS and views; whole sign-off: 28 checks pass, ``goals`` (stale pending row) and ``record`` (release 1.1's figures) fail
+     - +0.544 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 0
+     - 0
+     - 456,250
+     - :doc:`recovery`
 
 Function runs (bench, mutants) are in :doc:`function`. ``notes_flow.md``
 keeps the raw notes of the first flow runs: commands, stage times and
