@@ -23,3 +23,8 @@ out, and ``hsd_release_run10.txt`` that of its release run;
 lines of the own flat timing and clock check on the same databases, and
 ``trunk_window_run10.txt`` holds the lane clock window files of the trim
 and ECO stages with the stages' own lines.
+
+From release 1.2's lane run 14: ``hsd_lane_signoff_run14.txt`` is the
+printed result of its first whole ``signoff run`` (``-j 2``), as printed.
+The picture ``doc/images/hsd_lane_routed_run14.png`` is drawn by
+``scripts/layout_picture.py`` from run 14's final database.
