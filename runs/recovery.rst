@@ -425,3 +425,55 @@ measurements; it was stopped in its ECO once the real run had passed it.
 Its lane latency at the slow corner (3.661 ns, from the tree database's
 estimates) was 0.5 ns over the routed lane's (3.157 ns), as the flow's
 notes warn for views taken after the tree, so none of its timing is used.
+
+Top run 13 on lane run 14
+-------------------------
+
+The top of release 1.2 (RTL with the top's 28 gates, flow of ``46b0f4e``
+and earlier, the trunk trim's filler names fixed) on lane run 14's final
+views, ``make top NUM_CORES=8``. The first pass stopped in the ECO stage
+after its detailed route, since ``hsd_fill_gaps`` found the name
+``FILLER_GAP_0`` already taken by the trunk trim's fill (``dbInst_create``
+gave NULL); with the trim's cells renamed, the run went from the trim to
+GDS. Lines of the logs:
+
+::
+
+   [INFO FLW-0921] clk_core: 16 delay buffers, top registers at 3.121 ns, lane registers at 3.157 ns (slow)
+   [INFO FLW-0921] clk_half: 19 delay buffers, top registers at 3.273 ns, lane registers at 3.315 ns (slow)
+   [INFO FLW-0921] clk_qtr: 10 delay buffers, top registers at 3.324 ns, lane registers at 3.315 ns (slow)
+   [INFO RSZ-0032] Inserted 292 hold buffers.
+   [INFO FLW-0953] 241 delay cells in front of macro inputs under A_DIN* 0.60 * 0.20 ns of hold on placement estimates
+   [INFO FLW-0930] hsd_func.sdc, slow alone: setup -0.009 ns, hold 0.188 ns, 3 slew or capacitance misses
+   [INFO FLW-0969] ECO: electrical repair on the extraction: 12 buffers sized up, 16 buffers beside drivers, 2 delay cells at macro inputs
+   [INFO FLW-0930] 5_route.odb, hsd_func.sdc, extracted: setup 0.561 ns, hold -0.928 ns, 0 slew or capacitance misses
+
+The -0.009 ns before the ECO was ``tap1_sof`` into lane 1: its port buffer
+(``sg13g2_buf_1``) and a ``sg13g2_dlygate4sd3_1`` hold cell each drove
+about 0.25 pF, 2.2 ns in the delay cell alone. The ECO's electrical repair,
+which mends every driver within 20% of its limit, sized the port buffer up
+and put a buffer beside the delay cell, and setup came to +0.561 ns. The
+hold figure of the last line is the flow's two-corner session, which gives
+the divided clocks the slow latency at the fast corner; the ECO's own
+measurements, one corner a session, found no pin or port under its margin.
+
+``signoff run signoff/hsd.toml --only`` with every timing, layout and logic
+check except routing, drc and rtl, and without the bench, coverage,
+mutants and gate-level groups (``-j 10``), passed all 20 checks that it
+ran, ``levels`` among them on lane run 14's whole run. ``goals`` could not
+be judged without the bench's throughput figure. Setup +0.551 ns, hold
++0.036 ns, 63.87 mW for the block (each lane at its own 14.22 mW; release
+1.1: 162.5 mW, target 114). ``runs/reports/hsd_signoff_run13_partial.txt``
+has the printed result.
+
+Flat timing of both final netlists (``scripts/flat_timing.sh``, one mode
+and corner a session) passed: functional setup +0.438 ns and hold +0.148
+ns at the slow corner, hold +0.011 ns at the fast one, in both modes
+(``runs/reports/flat_timing_run13.txt``). The first clock check on the
+same databases did not run: the gated-sink search of DR14 used
+``get_pins -leaf``, which OpenSTA does not have, and the check reported
+``did not run`` and failed as it must. The flag is removed.
+
+Placed standard cells (``scripts/size_report.py``): 24,774 in each lane and
+10,730 in the top, 109,826 for the block against 138,555 in release 1.1
+and the target of 120,000.

@@ -328,6 +328,18 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - 456,250
      - :doc:`recovery`
 
+   * - top-13
+     - hsd
+     - RTL of ``a54db09`` with ``33d2a73`` (flow of ``46b0f4e``), lane-14 views
+     - GDS after a stop in the ECO (filler names, fixed); sign-off ``--only`` without routing, drc, rtl and the bench groups: 20 checks pass, ``goals`` not judged; flat timing passes; 63.87 mW
+     - +0.551 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 0
+     - n/a (router 0)
+     - 229,440
+     - :doc:`recovery`
+
 Function runs (bench, mutants) are in :doc:`function`. ``notes_flow.md``
 keeps the raw notes of the first flow runs: commands, stage times and
 memory, and the findings along the way.

@@ -28,3 +28,8 @@ From release 1.2's lane run 14: ``hsd_lane_signoff_run14.txt`` is the
 printed result of its first whole ``signoff run`` (``-j 2``), as printed.
 The picture ``doc/images/hsd_lane_routed_run14.png`` is drawn by
 ``scripts/layout_picture.py`` from run 14's final database.
+``hsd_lane_signoff_run14b.txt`` is the second whole run of lane run 14,
+with ``--record`` (SIGNOFF PASS). From top run 13:
+``hsd_signoff_run13_partial.txt`` is the printed result of its
+``signoff run --only`` (bench figures and notes on coverage cut), and
+``flat_timing_run13.txt`` the summary lines of the own flat timing.

@@ -67,15 +67,29 @@ What has landed, on `main`:
 - The clock check reports every gated sink against 5.1 ns, and flat timing
   the lane result to merge path (DR14).
 
-Lane run 11, the first build of the gated RTL, went to GDS with no router
-violation and 24,141 placed cells (30,608 in release 1.1). `signoff run
---only power` reads 14.20 mW on it against 38.07 mW, under the 26.5 mW
-target, but it still misses hold by 0.144 ns on the flow's extraction and
-has not been signed off ([runs/recovery.rst](runs/recovery.rst)). Its
-placed utilization in the unchanged outline is 49.9%, under the 53% +- 2
-of the floorplan check, and is listed in `signoff/pending`. The top of release 1.2 has not been through the flow. The power
-goals and the cell target are therefore open in `signoff/pending`, and
-the clean `make signoff` and the release runs of 1.2 are still to come.
+Figures of release 1.2 so far, from lane run 14 and top run 13 (RTL of
+`a54db09` with `33d2a73`, flow and records of the commit that adds this
+paragraph; [runs/recovery.rst](runs/recovery.rst)):
+
+| target | release 1.2 | measured | source |
+|---|---|---|---|
+| lane sign-off | SIGNOFF PASS | `SIGNOFF PASS hsd_lane`, 29 checks, setup +0.544 ns, hold +0.056 ns | whole `signoff run --record`, lane run 14 |
+| lane power | at most 26.5 mW | 14.22 mW (release 1.1: 38.07) | lane sign-off, run 14 |
+| top sign-off | SIGNOFF PASS | open: 20 checks pass in a `--only` run (setup +0.551 ns, hold +0.036 ns); routing, drc, rtl, the bench groups and a whole run not yet done | top run 13 |
+| block power | at most 114 mW | 63.87 mW (release 1.1: 162.5), not yet in a whole run | top `--only` run, run 13 |
+| placed cells | at most 120,000 | 109,826: 24,774 a lane, 10,730 top (release 1.1: 138,555) | `scripts/size_report.py`, runs 14 and 13 |
+| flat timing | not negative | setup +0.438 ns slow; hold +0.148 ns slow, +0.011 ns fast, both modes | `scripts/flat_timing.sh`, runs 14 and 13 |
+| lane utilization | 53% +- 2 | 49.9% placed in the frozen outline: open, listed in `signoff/pending` | lane run 11 (same placement as 14) |
+
+The ECO stage now mends hold at register inputs on the extraction: lane
+run 11 met hold at global route and missed it by 0.144 ns routed, since
+the estimates read the short capture-to-window nets about twice as heavy
+as routed; lane run 14 took 633 delay cells there and met hold. Still to
+come for release 1.2: the clock check, utilization, scan, phase and
+register checks on the final databases (the first clock check did not run
+for a wrong flag, now fixed), the top's whole sign-off, the clean
+`make signoff`, the release runs and `make handoff`. The layout of lane
+run 14 is [doc/images/hsd_lane_routed_run14.png](doc/images/hsd_lane_routed_run14.png).
 
 ## RTL freeze
 
@@ -175,10 +189,12 @@ notes and [runs/handoff.rst](runs/handoff.rst) the hand-off runs.
 
 ## Open items
 
-`signoff/pending` lists release 1.2's open targets: the lane's and the
-block's power and the block's placed cells, none of which has been
-measured on a build of release 1.2 yet. Release 1.1's final build had no
-open item.
+`signoff/pending` lists release 1.2's open targets: the block's power
+goal, met at 63.87 mW in top run 13's `--only` run but not yet in a whole
+top sign-off run, and the lane utilization, which the frozen outline and
+the floorplan check's 53% +- 2 cannot both meet (49.9% placed). The lane's
+power goal and the placed-cell target are met (lane run 14, top run 13)
+and left the list. Release 1.1's final build had no open item.
 
 - The trunk trim (`flow/hsd/trunk_trim.tcl`) measures and moves the lanes at
   the slow corner only, with a step of 0.148 ns taken from top run 9. The
