@@ -477,3 +477,37 @@ same databases did not run: the gated-sink search of DR14 used
 Placed standard cells (``scripts/size_report.py``): 24,774 in each lane and
 10,730 in the top, 109,826 for the block against 138,555 in release 1.1
 and the target of 120,000.
+
+Own checks on lane run 14 and top run 13
+----------------------------------------
+
+Run on the final databases and netlists, as ``scripts/signoff.sh`` runs
+them (``runs/reports/own_checks_run13.txt``,
+``runs/reports/clock_check_run13.txt``):
+
+- Scan shift through every chain: lane 4 chains, top 8 chains, pass.
+- Phase check and the DR13 register bench on the final netlists, and the
+  four-state check: pass.
+- Utilization: fails on the lane's 49.9% placed against 50% to 53%, the
+  item already listed as ``lane_utilization``; channels 30 and 40 um pass.
+- Clock check: fails, listed as ``clock_check``. Insertion stays under
+  5.1 ns for every sink, the gated ones included (clk_core 3.421 ns,
+  clk_half 3.590 ns at the slow corner), and the lane clock window holds
+  (+0.038 to +0.047 ns slow, +0.005 to +0.008 ns fast). Two figures miss:
+
+  - clk_qtr spread 1.173 ns at the slow corner (release 1.1: 0.259). The
+    calibration macros take their clock from the nearest leaf of
+    clk_qtr's local tree (``flow/hsd/clock_match.tcl``); with the FIFO
+    entries and bridge groups behind gates, those leaves now feed the
+    gates, so the macros are clocked at 2.189 ns against 3.362 ns at the
+    gated registers.
+  - Crossing skew -1.240 ns from ``u_out_fifo.read_ptr[4]`` (clk_half) to
+    the clock pin of FIFO entry 9's gate (clk_qtr). The requirements hold
+    skew at both ends of every crossing, and a gate's enable check ends at
+    the gate, at the root of its group's subtree.
+
+  Before this run the check had two faults of its own, both found here:
+  the gated-sink search used ``get_pins -leaf``, which OpenSTA does not
+  have, and a crossing ending at a gate's clock pin found no latency for
+  it. Each stopped the check with ``did not run`` and a failure. The flag
+  is gone, and a gate's clock pin is now read for its latency.

@@ -123,7 +123,19 @@ foreach launch $ratio_clocks {
       if { [$path_end is_output_delay] } {
         continue
       }
-      set capture_pin [get_full_name [[$path_end target_clk_path] pin]]
+      set capture_object [[$path_end target_clk_path] pin]
+      set capture_pin [get_full_name $capture_object]
+      if { ![dict exists $latency $capture $capture_pin] } {
+        # A clock gate's enable check ends at the gate's clock pin, which is no register: its latency is read there.
+        set capture_cell [get_cells -of_objects $capture_object]
+        if { [regexp {^sg13g2_s?lgcp_} [get_property $capture_cell ref_name]] } {
+          set arrivals [::clock_arrival::at_vertex [lindex [$capture_object vertices] 0] rise]
+          if { [dict exists $arrivals $capture] } {
+            dict set latency $capture $capture_pin \
+              [sta::time_sta_ui [lindex [dict values [dict get $arrivals $capture]] 0]]
+          }
+        }
+      }
       if { ![dict exists $latency $capture $capture_pin] } {
         error "the end of a $launch to $capture path at $capture_pin has no $capture latency"
       }

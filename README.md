@@ -79,15 +79,16 @@ paragraph; [runs/recovery.rst](runs/recovery.rst)):
 | block power | at most 114 mW | 63.87 mW (release 1.1: 162.5), not yet in a whole run | top `--only` run, run 13 |
 | placed cells | at most 120,000 | 109,826: 24,774 a lane, 10,730 top (release 1.1: 138,555) | `scripts/size_report.py`, runs 14 and 13 |
 | flat timing | not negative | setup +0.438 ns slow; hold +0.148 ns slow, +0.011 ns fast, both modes | `scripts/flat_timing.sh`, runs 14 and 13 |
+| own checks | pass | scan (both levels), phase, DR13 registers on the final netlists and four-state pass; clock check fails: clk_qtr spread 1.173 ns and a crossing skew of -1.240 ns at a FIFO gate, over 0.7 (listed) | own checks, runs 14 and 13 |
 | lane utilization | 53% +- 2 | 49.9% placed in the frozen outline: open, listed in `signoff/pending` | lane run 11 (same placement as 14) |
 
 The ECO stage now mends hold at register inputs on the extraction: lane
 run 11 met hold at global route and missed it by 0.144 ns routed, since
 the estimates read the short capture-to-window nets about twice as heavy
 as routed; lane run 14 took 633 delay cells there and met hold. Still to
-come for release 1.2: the clock check, utilization, scan, phase and
-register checks on the final databases (the first clock check did not run
-for a wrong flag, now fixed), the top's whole sign-off, the clean
+come for release 1.2: the clock check's two misses (the calibration
+macros' clk_qtr clock and the crossing skew at the FIFO gates, which need
+a top run), the top's whole sign-off, the clean
 `make signoff`, the release runs and `make handoff`. The layout of lane
 run 14 is [doc/images/hsd_lane_routed_run14.png](doc/images/hsd_lane_routed_run14.png).
 
@@ -191,7 +192,8 @@ notes and [runs/handoff.rst](runs/handoff.rst) the hand-off runs.
 
 `signoff/pending` lists release 1.2's open targets: the block's power
 goal, met at 63.87 mW in top run 13's `--only` run but not yet in a whole
-top sign-off run, and the lane utilization, which the frozen outline and
+top sign-off run, the clock check's two misses on top run 13, and the lane
+utilization, which the frozen outline and
 the floorplan check's 53% +- 2 cannot both meet (49.9% placed). The lane's
 power goal and the placed-cell target are met (lane run 14, top run 13)
 and left the list. Release 1.1's final build had no open item.
