@@ -429,7 +429,7 @@ notes warn for views taken after the tree, so none of its timing is used.
 Top run 13 on lane run 14
 -------------------------
 
-The top of release 1.2 (RTL with the top's 28 gates, flow of ``46b0f4e``
+The top of release 1.2 (RTL with the top's 28 gates, flow of ``9d62fd1``
 and earlier, the trunk trim's filler names fixed) on lane run 14's final
 views, ``make top NUM_CORES=8``. The first pass stopped in the ECO stage
 after its detailed route, since ``hsd_fill_gaps`` found the name

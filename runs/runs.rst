@@ -330,7 +330,7 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
 
    * - top-13
      - hsd
-     - RTL of ``a54db09`` with ``33d2a73`` (flow of ``46b0f4e``), lane-14 views
+     - RTL of ``a54db09`` with ``33d2a73`` (flow of ``9d62fd1``), lane-14 views
      - GDS after a stop in the ECO (filler names, fixed); sign-off ``--only`` without routing, drc, rtl and the bench groups: 20 checks pass, ``goals`` not judged; flat timing passes; 63.87 mW
      - +0.551 (sign-off)
      - 0

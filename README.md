@@ -68,8 +68,8 @@ What has landed, on `main`:
   the lane result to merge path (DR14).
 
 Figures of release 1.2 so far, from lane run 14 and top run 13 (RTL of
-`a54db09` with `33d2a73`, flow and records of the commit that adds this
-paragraph; [runs/recovery.rst](runs/recovery.rst)):
+`a54db09` with `33d2a73`, flow of `9d62fd1`, which `main` still builds
+unchanged; records up to `674ccb2`; [runs/recovery.rst](runs/recovery.rst)):
 
 | target | release 1.2 | measured | source |
 |---|---|---|---|
