@@ -53,7 +53,13 @@ proc gated_sinks { gate } {
   set queue [get_pins $gate/GCLK]
   while { [llength $queue] } {
     set queue [lassign $queue pin]
-    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    # The tree builder's dummy loads (clkload*) are buffers and inverters whose output drives no net, so their
+    # subtree ends there.
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "NULL" || [llength $net] == 0 } {
+      continue
+    }
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $load]
       if { [regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]] } {
         lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]

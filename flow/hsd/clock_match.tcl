@@ -41,7 +41,10 @@ utl::info FLW 922 "out_clk taken from [$branch_net getName], [llength [$branch_n
 
 # Calibration macros on the register tree
 # Each macro's clock pin, left open during the tree build, takes a buffer of the leaves' master beside it, driven by
-# the net that drives the nearest clk_qtr register leaf, so that the macro's clock arrives with the registers'.
+# the net that drives the nearest clk_qtr register leaf, so that the macro's clock arrives with the registers'. A
+# register leaf is a buffer of clk_qtr's tree that drives flip-flops and no clock gate: the tree builder hangs the gates
+# on leaves of their own (clkbuf_leaf_*), about one gate and subtree delay ahead of the registers' leaves
+# (clkbuf_*_regs), and in top run 13 a macro on a gate leaf was clocked 0.5 ns before every clk_qtr register.
 set index 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] != "RM_IHPSG13_1P_1024x32_c2_bm_bist" } {
@@ -55,7 +58,20 @@ foreach inst [$block getInsts] {
   set best ""
   set best_distance 0
   foreach leaf [$block getInsts] {
-    if { ![string match clkbuf_leaf_*clk_qtr_local_net* [$leaf getName]] } {
+    if { ![string match clkbuf_*clk_qtr_local_net* [$leaf getName]] } {
+      continue
+    }
+    set flops 0
+    set gates 0
+    foreach load [[[$leaf findITerm X] getNet] getITerms] {
+      set load_master [[[$load getInst] getMaster] getName]
+      if { $load_master eq "sg13g2_slgcp_1" } {
+        incr gates
+      } elseif { [regexp {^sg13g2_s?df} $load_master] } {
+        incr flops
+      }
+    }
+    if { $flops == 0 || $gates > 0 } {
       continue
     }
     lassign [$leaf getLocation] x y
@@ -193,17 +209,108 @@ foreach lane [lsort $lane_names] {
     $lane [expr { $half_arrival - $core_arrival }] $count $early [expr { $half_slow - $core_slow }] [expr { $half_fast - $core_fast }]]
 }
 
+# Span of the top's sinks on one clock, slow corner, in ns: the earliest and latest register, and the clock pins of
+# the register groups' gates, whose enables end paths from other clocks. Returns {earliest latest}.
+proc sink_span { clock } {
+  set registers [dict get [::clock_arrival::latencies hsd_lane] $clock]
+  set values [lmap {pin corners} $registers { expr { [dict get $corners slow] * 1e9 } }]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_clocks.* [$inst getName]] } {
+      continue
+    }
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    if { [llength $pin] != 1 } {
+      utl::error FLW 931 "no single clock pin found on [$inst getName]"
+    }
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if { [dict exists $arrivals $clock slow] } {
+      lappend values [expr { [dict get $arrivals $clock slow] * 1e9 }]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Gated and ungated registers and gate clock pins of the top on one clock, slow corner: a line of their ranges in ns
+proc sink_groups { clock } {
+  set block [ord::get_db_block]
+  set gated {}
+  set gate_pins {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_clocks.* [$inst getName]] } {
+      continue
+    }
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if { ![dict exists $arrivals $clock slow] } {
+      continue
+    }
+    lappend gate_pins [expr { [dict get $arrivals $clock slow] * 1e9 }]
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while { [llength $nets] } {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set load [$iterm getInst]
+        if { [regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]] } {
+          foreach output [$load getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+              lappend nets [$output getNet]
+            }
+          }
+        } else {
+          dict set gated [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"] 1
+        }
+      }
+    }
+  }
+  set inside {}
+  set outside {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies hsd_lane] $clock] {
+    set value [expr { [dict get $corners slow] * 1e9 }]
+    if { [dict exists $gated [get_full_name $pin]] } {
+      lappend inside $value
+    } else {
+      lappend outside $value
+    }
+  }
+  set line {}
+  foreach {name values} [list "gate clock pins" $gate_pins "gated registers" $inside "ungated registers and macros" $outside] {
+    if { [llength $values] } {
+      lappend line [format "%s %d from %.3f to %.3f ns" $name [llength $values] [tcl::mathfunc::min {*}$values] \
+        [tcl::mathfunc::max {*}$values]]
+    }
+  }
+  return [join $line ", "]
+}
+
+# Midpoint of that span
+proc span_midpoint { clock } {
+  lassign [sink_span $clock] earliest latest
+  return [expr { ($earliest + $latest) / 2.0 }]
+}
+
 # Arrival at the lanes' clock pins, mean of the four lanes, slow corner, in ns
 proc lane_pin_arrival { pin_name clock } {
   set values [lmap pin [get_pins u_lane*/$pin_name] { pin_arrival $pin $clock slow }]
   return [expr { [::tcl::mathop::+ {*}$values] / [llength $values] }]
 }
 
-foreach {clock lane_clock lane_pin} {clk_core clk_core clk_core clk_half clk_half clk_half clk_qtr clk_half clk_half} {
+# Local roots delayed to the lanes' register arrival
+# clk_core and clk_half bring their top registers' mean latency to it. clk_qtr brings the midpoint of its span there
+# instead: its top sinks are the output FIFO's entries, whose gates take their enable from the clk_half read pointer
+# and whose registers are read into clk_half registers, so both the gate's clock pin, about a gate and subtree delay
+# before the entry registers, and the entry registers end crossings against clk_half registers at the lanes' arrival.
+# In top run 13, matched by the mean, the gates' clock pins came 1.24 ns before the read pointer.
+foreach {clock lane_clock lane_pin measure} {clk_core clk_core clk_core mean_latency clk_half clk_half clk_half mean_latency
+  clk_qtr clk_half clk_half span_midpoint} {
   set target [expr { [lane_pin_arrival $lane_pin $lane_clock] + $::hsd_lane_latency($lane_clock) }]
-  set count [delay_until ${clock}_local ${clock}_delay [list mean_latency $clock] $target]
-  utl::info FLW 921 [format "%s: %d delay buffers, top registers at %.3f ns, lane registers at %.3f ns (slow)" \
-    $clock $count [mean_latency $clock] $target]
+  set count [delay_until ${clock}_local ${clock}_delay [list $measure $clock] $target]
+  lassign [sink_span $clock] earliest latest
+  utl::info FLW 921 [format "%s: %d delay buffers, top registers at %.3f ns (mean), top sinks and gate clock pins from %.3f to %.3f ns, lane registers at %.3f ns (slow)" \
+    $clock $count [mean_latency $clock] $earliest $latest $target]
+  utl::info FLW 932 "$clock: [sink_groups $clock] (slow)"
 }
 
 detailed_placement
