@@ -19,7 +19,7 @@ Geometry
 --------
 
 Sensor row ``y`` and column ``x`` hold band ``b = 4 * (y mod 4) + (x mod 4)``.
-Lane K receives columns ``512 K`` to ``512 K + 511``. Within a lane we name
+Lane K receives columns ``512 K`` to ``512 K + 511``. Within a lane the plan names
 rows by strip ``s = y / 4`` and row in strip ``r = y mod 4``, and columns by
 lane column ``c = (x mod 512) / 4`` (0 to 127) and column in superpixel
 ``j = x mod 4``. The superpixel (s, c) is the 4 x 4 block of strip s and lane
@@ -27,7 +27,7 @@ column c. Its stack is its 16 corrected samples, band ``b = 4 r + j`` at
 row r and column j.
 
 A frame is ``16 * BLOCKS`` rows, so it always holds a whole number of
-4-strip groups. We keep frames to that grain because the corner turn and
+4-strip groups. Frames keep to that grain because the corner turn and
 the edge link address their ring slot by ``s mod 4`` (see below): with a
 frame length that is a multiple of four strips, strip 0 of the next frame
 lands in the slot that the current frame left four strips earlier, never
@@ -659,7 +659,16 @@ arrival of the lanes' registers, which is the arrival at the lane pin plus
 the lane's mean register latency from its slow view
 (``flow/hsd/clock_match.tcl``). ``clk_qtr`` is matched to the lanes'
 ``clk_half`` registers, since lane results cross from ``clk_half`` into the
-merge. The scan lockup latches hang on their lane's ``clk_core`` pin net,
+merge, and by the midpoint of its top sinks rather than their mean: the
+output FIFO's 16 gated entries hold most of its registers, each entry's
+gate takes its enable from the ``clk_half`` read pointer and ``clk_half``
+registers read the entry, so the gate's clock pin and the entry registers
+both end crossings, a subtree delay apart, and the midpoint puts the two
+ends on either side of the ``clk_half`` registers. The entries spread over
+about 1.5 mm along the result ports, and the top's tree builder places
+buffers 200 um apart, against 100 um in the lane, which keeps each entry's
+subtree to 0.5 to 1.0 ns. The calibration macros hang beside the nearest
+leaf of ``clk_qtr`` that drives registers and no gate. The scan lockup latches hang on their lane's ``clk_core`` pin net,
 and ``out_clk`` is taken from the tree one level above the ``out_valid``
 register, so that the result port's clock leaves with about the latency of
 the registers that launch and capture there.
@@ -794,9 +803,10 @@ to the ECO stage.
 By module
 ~~~~~~~~~
 
-The flow flattens the design before mapping, so we synthesized the RTL of
-``7597bde`` once more with the hierarchy kept (``SYNTH_HIERARCHICAL=1``,
-the flow's settings otherwise) to count cells per module. Mapped one module
+The flow flattens the design before mapping, so the RTL of
+``7597bde`` was synthesized once more with the hierarchy kept
+(``SYNTH_HIERARCHICAL=1``, the flow's settings otherwise) to count cells per
+module. Mapped one module
 at a time, the modules come to 24,857 cells in the lane and 11,422 in the
 top, 11% and 13% more than the flat synthesis, because no logic is shared
 or simplified across module boundaries. The split shows where the cells

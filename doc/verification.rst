@@ -231,7 +231,7 @@ from an ``initial`` block does not. The pins are now driven by
 edge-triggered copies of the two variables, and every run passes with
 them.
 
-We checked that the runs fail on faulty designs. Each fault below was put
+The runs were checked to fail on faulty designs. Each fault below was put
 into a copy of the RTL outside the repository, and all seventeen runs
 were repeated on it:
 

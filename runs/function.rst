@@ -194,7 +194,7 @@ The two ring bits are band 14, bit 6, of ring slot 1 in lane 1 and band 4,
 bit 5, of slot 0 in lane 3. A ring sample reaches only the column-0 point
 of two strips in four, and there it moves the band value by its weight
 times the bit (35 or 5 for the first, 1.5 or 2.5 for the second, before
-rounding). We ran the model over every case frame and the coefficient
+rounding). The model ran over every case frame and the coefficient
 scene with each of the 6,144 single stuck ring bits of lanes 1 to 3. Only
 3,362 of them changed a result word. Where the bit had the other value,
 the band was mostly not part of a fitted peak, and where it was, the

@@ -57,7 +57,7 @@ input looked about 2 ns early for hold against the tree's insertion delay,
 and the repair piled delay cells on the pin side until the routing
 filled. The fix is the one the flow still lacks: after the tree, set
 ``clock_tree_built`` and read the SDC again before any repair
-(``SKIP_CTS_REPAIR_TIMING = 1`` with our own post-tree step). The trial was
+(``SKIP_CTS_REPAIR_TIMING = 1`` with the project's own post-tree step). The trial was
 stopped there.
 
 Third trial: clock tree, global and detailed route

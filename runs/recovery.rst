@@ -4,9 +4,9 @@ Power and area recovery (release 1.2)
 Release 1.1 as measured
 -----------------------
 
-We read the power of release 1.1 from ``power/instances.tsv`` of the whole
+The power of release 1.1 is read from ``power/instances.tsv`` of the whole
 sign-off runs of lane run 9 and top run 10 (typical corner, the bench's
-sustained workload over 615,893 ns), and split it by the instance names
+sustained workload over 615,893 ns), and split by the instance names
 and cell types of the final netlists. The lane draws 38.07 mW and the top's
 own logic 10.28 mW, so the block draws 4 x 38.07 + 10.28 = 162.5 mW.
 
@@ -111,8 +111,8 @@ groups of added cells are the repair buffers and the hold delay cells
 (2,106 ``sg13g2_dlygate4sd3_1`` in the top alone). The block placed 138,555
 standard cells against 99,632 at synthesis.
 
-What we change
---------------
+What changes
+------------
 
 Clock gates on the four rarely loaded lane units and on the top's FIFO
 entries, AHB registers and bridge hold registers remove the clock power of
@@ -124,9 +124,9 @@ repair cells are in :doc:`flow_cells`.
 Tree buffers, judged on placements
 ----------------------------------
 
-We built the lane's trees on placed databases outside the flow, with the
-flow's tree settings (clusters of eight, 100 um between buffers), and read
-the tree's power with the tool's default activities and the latency of
+The lane's trees were built on placed databases outside the flow, with the
+flow's tree settings (clusters of eight, 100 um between buffers), and the
+tree's power read with the tool's default activities and the latency of
 every register from placement estimates. Default activities give every
 clock net its full toggle rate, gated or not, so these figures compare
 trees and say nothing of the gates' saving.
@@ -156,7 +156,7 @@ stock choice puts ``sg13g2_buf_16`` everywhere:
 
 ``buf_4`` leaves made every register about 0.35 ns later at the typical
 corner, and more at the slow one, out of the lane's 2.4 ns insertion
-budget, so we went no further than ``buf_8``. On the first placement
+budget, so the tree goes no further than ``buf_8``. On the first placement
 of lane run 11 (the gated RTL, slow corner, outline still derived from
 the smaller netlist and so 45 um lower than release 1.1's) the gates'
 56 subtrees raise the tree to 1,672 cells. Latencies are in ns, min /
