@@ -511,3 +511,99 @@ them (``runs/reports/own_checks_run13.txt``,
   have, and a crossing ending at a gate's clock pin found no latency for
   it. Each stopped the check with ``did not run`` and a failure. The flag
   is gone, and a gate's clock pin is now read for its latency.
+
+Top run 14: the clock check's two misses
+----------------------------------------
+
+Both misses of the clock check on top run 13 come from the top's
+``clk_qtr`` tree, whose sinks are now mostly the output FIFO's 16 gated
+entries (1,024 of its 1,116 gated registers). A flat ``sta`` session on
+top run 13's final netlists and extraction (slow corner) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_qtr`` sinks of the top
+     - latency, ns
+   * - calibration macros' ``A_CLK``
+     - 2.189, 2.192
+   * - clock pins of the 16 FIFO gates and 3 bridge gates
+     - 2.10 to 2.20
+   * - 157 ungated registers
+     - 2.68 to 2.91
+   * - 1,024 FIFO entry registers
+     - 3.02 to 3.36
+   * - ``clk_half`` registers of the top (``read_ptr``, ``out_data``)
+     - 3.32 to 3.34
+
+The tree builder puts the gates on leaves of their own
+(``clkbuf_leaf_*``), ahead of the registers' leaves (``clkbuf_*_regs``) by
+its estimate of the gated subtree, and the calibration macros, hung on the
+nearest leaf named ``clkbuf_leaf_*``, had taken a gate leaf. Below each
+FIFO gate the builder strung eight levels of ``sg13g2_buf_16`` (``Path
+depth 8``), since an entry's 64 registers spread over about 1,480 by
+370 um along the result ports: 0.9 to 1.2 ns from the gate's clock pin to
+its registers. The gate's enable comes from the ``clk_half`` read pointer
+and ``clk_half`` registers read the entry, so the gate's clock pin and the
+entry registers both end crossings against the same ``clk_half``
+registers, and matching the mean of the top's ``clk_qtr`` registers to the
+lanes' ``clk_half`` registers left the gate pins 1.24 ns early.
+
+Three changes, judged on the tree stage's global-route estimates
+(``FLW-0921`` and the new ``FLW-0932`` lines of ``flow/hsd/clock_match.tcl``)
+in separate builds on lane run 14's views, at three threads each:
+
+- The calibration macros hang beside the nearest ``clk_qtr`` buffer that
+  drives flip-flops and no gate.
+- ``clk_qtr``'s local root is delayed until the midpoint between its
+  earliest sink or gate clock pin and its latest register reaches the
+  lanes' ``clk_half`` register arrival, so that both ends of the FIFO's
+  crossings fall on either side of the ``clk_half`` registers.
+  ``clk_core`` and ``clk_half`` keep the mean.
+- The top's tree builder places buffers farther apart, which shortens the
+  FIFO subtrees.
+
+.. list-table:: Top tree stage, slow corner, global-route estimates after the match, ns
+   :header-rows: 1
+
+   * - buffers apart
+     - top clock buffers
+     - FIFO subtree depth
+     - ``clk_qtr`` gate pins
+     - gated registers
+     - ungated registers and macros
+   * - 100 um (as top run 13)
+     - 866
+     - 8
+     - from 2.721
+     - to 3.983
+     - (not logged)
+   * - 200 um
+     - 668
+     - 4 to 5
+     - 2.827 to 2.863
+     - 3.362 to 3.825
+     - 3.284 to 3.382
+   * - 300 um
+     - 596
+     - 4
+     - 2.837 to 2.879
+     - 3.376 to 3.795
+     - 3.111 to 3.206
+
+At 100 um the span of 1.26 ns leaves at most 0.07 ns inside the 0.7 ns
+limit at either end. At 300 um the builder put the ungated registers
+0.2 ns earlier, which spreads ``clk_qtr`` to 0.69 ns. At 200 um the gate
+pins come about 0.45 ns before the top's ``clk_half`` registers (3.29 to
+3.32 ns) and the latest entry register about 0.5 ns after them, with
+``clk_qtr`` spread over 0.54 ns; the top builds at 200 um
+(``flow/hsd/clock.tcl``), which also takes 198 ``sg13g2_buf_16`` out of
+the top's trees. ``clk_core`` and ``clk_half`` read the same as before
+(``clk_core`` 3.110 ns mean against the lanes' 3.157 ns, ``clk_half``
+3.306 ns against 3.317 ns).
+
+The clock check itself warned 701 times ``object 'NULL' not found`` while
+it searched the gated subtrees: the tree builder's dummy loads
+(``clkload*``) are buffers whose output drives no net. Their subtree now
+ends there without a warning; the figures did not change (check rerun on
+top run 13).
