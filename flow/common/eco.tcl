@@ -114,13 +114,16 @@ proc mend_register_inputs { margin prefix } {
     if { [get_property $pin is_port] } { continue }
     set iterm [sta::sta_to_db_pin $pin]
     if { [[[$iterm getInst] getMaster] isBlock] } { continue }
-    lappend ends [list $iterm $pin]
+    lappend ends [list $iterm $pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
+  # The paths come sorted by slack, and equal slacks in an order that varies from run to run, which in lane run 14
+  # and its repeat gave two endpoints on one net each other's delay cells. The pins are taken in name order instead,
+  # so that a repeat at the same thread count builds the same netlist.
+  set ends [lsort -dictionary -index 2 $ends]
   set added 0
   set index 0
   foreach entry $ends {
-    lassign $entry iterm pin
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign $entry iterm pin name
     set target $iterm
     set count 0
     lassign [iterm_centre $iterm] x y
