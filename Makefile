@@ -226,20 +226,22 @@ TRUNK_WINDOW = $(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views RUN_SCRIPT=$
 
 $(TOP_STAMPS)/trim: $(TOP_RESULTS)/5_3_routed.odb FORCE
 	$(call stamp,$@,$(TOP_RESULTS)/5_3_routed.odb $(TOP_SETUP) $(TOP_SDC) $(FLOW_DIR)/common/eco_lib.tcl \
-	  $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/common/spacers.tcl $(FLOW_DIR)/hsd/trunk_window.tcl $(FLOW_DIR)/hsd/trunk_trim.tcl)
+	  $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/common/spacers.tcl $(FLOW_DIR)/hsd/trunk_window.tcl $(FLOW_DIR)/hsd/trunk_trim.tcl \
+	  $(FLOW_DIR)/hsd/clock_span.tcl)
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/trim
 	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views HSD_ECO_STEM=5_3_trim HSD_ECO_INPUT=5_3_routed.odb \
 	  RUN_SCRIPT=$(FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_extract_trim run
 	for corner in slow fast; do \
 	  $(TRUNK_WINDOW) CORNERS=$$corner HSD_ECO_STEM=5_3_trim HSD_ECO_INPUT=5_3_routed.odb \
-	    HSD_WINDOW_FILE=$(TOP_RESULTS)/5_3_window_$$corner.txt RUN_LOG_NAME_STEM=5_3_window_$$corner run || exit 1; \
+	    HSD_WINDOW_FILE=$(TOP_RESULTS)/5_3_window_$$corner.txt HSD_QTR_FILE=$(TOP_RESULTS)/5_3_qtr_$$corner.txt \
+	    RUN_LOG_NAME_STEM=5_3_window_$$corner run || exit 1; \
 	done
 	$(call orfs,hsd,$(TOP_RTL)) LANE_VIEWS=$(LANE)/views HSD_WINDOW_FILE=$(TOP_RESULTS)/5_3_window_slow.txt \
-	  RUN_SCRIPT=$(FLOW_DIR)/hsd/trunk_trim.tcl RUN_LOG_NAME_STEM=5_3_trim run
+	  HSD_QTR_FILE=$(TOP_RESULTS)/5_3_qtr_slow.txt RUN_SCRIPT=$(FLOW_DIR)/hsd/trunk_trim.tcl RUN_LOG_NAME_STEM=5_3_trim run
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_SETUP) $(TOP_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_lib.tcl $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/common/eco_measure.tcl $(FLOW_DIR)/common/spacers.tcl $(FLOW_DIR)/hsd/eco.tcl $(FLOW_DIR)/hsd/trunk_window.tcl $(PROJECT_DIR)/constraints/hsd_shift.sdc)
+	$(call stamp,$@,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_SETUP) $(TOP_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_lib.tcl $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/common/eco_measure.tcl $(FLOW_DIR)/common/spacers.tcl $(FLOW_DIR)/hsd/eco.tcl $(FLOW_DIR)/hsd/trunk_window.tcl $(FLOW_DIR)/hsd/clock_span.tcl $(PROJECT_DIR)/constraints/hsd_shift.sdc)
 
 # Hold is measured one mode and one corner a session (flow/common/eco_measure.tcl), and the lists drive the repair.
 TOP_ECO_LISTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_RESULTS)/5_4_hold_$(mode)_$(corner).txt))
@@ -260,7 +262,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco
 	  RUN_SCRIPT=$(FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract_after run
 	for corner in slow fast; do \
 	  $(TRUNK_WINDOW) CORNERS=$$corner HSD_ECO_STEM=5_4_eco_after HSD_ECO_INPUT=5_route.odb \
-	    HSD_WINDOW_FILE=$(TOP_RESULTS)/5_4_window_$$corner.txt RUN_LOG_NAME_STEM=5_4_window_$$corner run || exit 1; \
+	    HSD_WINDOW_FILE=$(TOP_RESULTS)/5_4_window_$$corner.txt HSD_QTR_FILE=$(TOP_RESULTS)/5_4_qtr_$$corner.txt \
+	    RUN_LOG_NAME_STEM=5_4_window_$$corner run || exit 1; \
 	done
 
 # Final database, its report and GDS with the lanes' GDS merged

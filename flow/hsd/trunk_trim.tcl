@@ -7,6 +7,13 @@
 # sg13g2_buf_2 there moved the offset by 0.148 ns at the slow corner in the clock stage of top run 9 (FLW-0926). Only
 # the nets of the changed buffers lose their wires, and the detailed router routes them while every other wire stays.
 # The result is 5_3_fillcell.odb, a copy of 5_3_routed.odb where no lane needs a step.
+#
+# The same stage moves clk_qtr's local root. The clock stage put the midpoint of clk_qtr's top sinks and gate clock
+# pins on the top's clk_half registers by global-route estimates, which in top run 14 read clk_qtr's tree 0.4 to 0.5 ns
+# slower than its extraction after routing (its subtrees run up to 200 um between buffers), and left the FIFO gates'
+# clock pins 0.98 ns before the clk_half read pointer. trunk_window.tcl measures the midpoint and the clk_half
+# registers on the extraction (HSD_QTR_FILE), and delay buffers go on in front of clk_qtr_local, or the clock stage's
+# come off, by whole steps of about 0.1 ns.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_routed.odb 5_1_grt.sdc
@@ -55,7 +62,36 @@ dict for {lane offset} $offsets {
   }
   lappend plan $lane [expr { $offset > 0 ? "clk_half" : "clk_core" }] $steps $offset
 }
-if { [llength $plan] == 0 } {
+# clk_qtr's local root: the midpoint against the clk_half registers, one line
+set qtr_step 0.1
+set qtr_most_steps 8
+set file [open $::env(HSD_QTR_FILE)]
+set qtr_line {}
+foreach line [split [read $file] "\n"] {
+  if { [string trim $line] == "" || [string index $line 0] == "#" } {
+    continue
+  }
+  if { [llength $line] != 5 || [lindex $line 0] != "clk_qtr" || ![string is double [lindex $line 3]] \
+    || ![string is double [lindex $line 4]] } {
+    close $file
+    utl::error FLW 985 "unparsed line in $::env(HSD_QTR_FILE): $line"
+  }
+  set qtr_line $line
+}
+close $file
+if { $qtr_line == {} } {
+  utl::error FLW 986 "$::env(HSD_QTR_FILE) gives no clk_qtr line"
+}
+lassign $qtr_line - qtr_earliest qtr_latest qtr_midpoint qtr_reference
+set qtr_steps [expr { int(round(($qtr_reference - $qtr_midpoint) / $qtr_step)) }]
+if { abs($qtr_steps) > $qtr_most_steps } {
+  utl::error FLW 987 [format "clk_qtr midpoint %.3f ns against clk_half %.3f ns needs %d steps, more than %d" \
+    $qtr_midpoint $qtr_reference $qtr_steps $qtr_most_steps]
+}
+utl::info FLW 988 [format "clk_qtr: sinks from %.3f to %.3f ns, midpoint %.3f ns, top clk_half registers %.3f ns: %+d steps" \
+  $qtr_earliest $qtr_latest $qtr_midpoint $qtr_reference $qtr_steps]
+
+if { [llength $plan] == 0 && $qtr_steps == 0 } {
   utl::info FLW 980 "trunk trim: every lane inside half a step, the routed database goes on unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_routed.odb $::env(RESULTS_DIR)/5_3_fillcell.odb
   exit
@@ -130,6 +166,63 @@ foreach {lane late steps offset} $plan {
     $lane $offset $removed $late $count $early]
 }
 
+# clk_qtr's local root: the clock stage's delay buffers off, the last one first, or trim buffers on in front of it
+set master [[ord::get_db] findMaster sg13g2_buf_2]
+set qtr_root [$block findInst clk_qtr_local]
+if { $qtr_root == "NULL" } {
+  utl::error FLW 989 "clk_qtr_local not found"
+}
+if { $qtr_steps < 0 } {
+  set delays {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^clk_qtr_delay_[0-9]+$} [$inst getName]] } {
+      lappend delays [$inst getName]
+    }
+  }
+  set delays [lsort -dictionary -decreasing $delays]
+  if { [llength $delays] < -$qtr_steps } {
+    utl::error FLW 990 "clk_qtr needs [expr { -$qtr_steps }] delay buffers off, the clock stage put in [llength $delays]"
+  }
+  foreach name [lrange $delays 0 [expr { -$qtr_steps - 1 }]] {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if { [$iterm getInst] != $inst } {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    dict set touched [$input getName] 1
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+for { set count 0 } { $count < $qtr_steps } { incr count } {
+  set input [[$qtr_root findITerm A] getNet]
+  set name clk_qtr_trim_$count
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$qtr_root findITerm A] disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  [$qtr_root findITerm A] connect $output
+  $buffer setLocation {*}[$qtr_root getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend added $name
+  dict set touched [$input getName] 1
+  dict set touched [$output getName] 1
+}
+if { $qtr_steps != 0 } {
+  utl::info FLW 991 [format "clk_qtr: %d delay buffers %s in front of clk_qtr_local" [expr { abs($qtr_steps) }] \
+    [expr { $qtr_steps > 0 ? "on" : "off" }]]
+}
+
 # The new buffers are legalized a site clear of their neighbours while every other cell stays locked
 set locked {}
 foreach inst [$block getInsts] {
@@ -158,7 +251,7 @@ foreach name [dict keys $touched] {
     incr stripped
   }
 }
-utl::info FLW 982 "trunk trim: [dict size $touched] trunk nets changed, $stripped of them lose their wires"
+utl::info FLW 982 "trunk trim: [dict size $touched] clock nets changed, $stripped of them lose their wires"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_trim_drc.rpt -verbose 1]

@@ -51,3 +51,21 @@ foreach lane [lsort $lanes] {
 }
 close $file
 file rename -force $::env(HSD_WINDOW_FILE).tmp $::env(HSD_WINDOW_FILE)
+
+# clk_qtr against the top's clk_half registers
+# The clock stage puts the midpoint of clk_qtr's top sinks and gate clock pins on the clk_half registers' arrival, on
+# global-route estimates (clock_match.tcl). HSD_QTR_FILE gets one line: clk_qtr's earliest and latest sink, their
+# midpoint and the mean of the top's clk_half registers, in ns; flow/hsd/trunk_trim.tcl reads the slow corner's.
+if { [env_var_exists_and_non_empty HSD_QTR_FILE] } {
+  source $::env(FLOW_DIR)/hsd/clock_span.tcl
+  lassign [hsd_sink_span clk_qtr $corner] earliest latest
+  set midpoint [expr { ($earliest + $latest) / 2.0 }]
+  set reference [hsd_mean_latency clk_half $corner]
+  set file [open $::env(HSD_QTR_FILE).tmp w]
+  puts $file "# clk_qtr at the top, $::env(HSD_ECO_INPUT) with $::env(HSD_ECO_STEM)_$corner.spef, $corner alone: earliest and latest sink or gate clock pin, midpoint, mean of the top's clk_half registers, in ns"
+  puts $file [format "clk_qtr %.4f %.4f %.4f %.4f" $earliest $latest $midpoint $reference]
+  close $file
+  file rename -force $::env(HSD_QTR_FILE).tmp $::env(HSD_QTR_FILE)
+  utl::info FLW 993 [format "clk_qtr at the %s corner: sinks and gate clock pins from %.3f to %.3f ns, midpoint %.3f ns, top clk_half registers %.3f ns" \
+    $corner $earliest $latest $midpoint $reference]
+}
