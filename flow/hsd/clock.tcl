@@ -1,5 +1,5 @@
 # Clock trunks and local roots, before the tree builder
-# clk_core and clk_half reach the four lanes through a trunk of our own along the south band: from a root buffer midway
+# clk_core and clk_half reach the four lanes through a trunk built here along the south band: from a root buffer midway
 # between the two branch points, west and east to the channels between lanes 0 and 1 and between lanes 2 and 3, and
 # from there to each lane's clock pin, with the same number of repeaters on every path. The top's own registers hang on
 # a local root of each clock. The tree builder sees only the local roots and hclk, so it leaves the trunks alone, and
@@ -180,16 +180,8 @@ foreach inst [$block getInsts] {
     lappend local_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-# The top's largest gated groups are the output FIFO's 16 entries, 64 registers each, spread over about 1,480 by
-# 370 um along the result ports. At the common 100 um between buffers the builder strung eight levels of
-# sg13g2_buf_16 below each entry's gate, 0.9 to 1.2 ns from the gate's clock pin to its registers in top run 13. Both
-# ends cross to clk_half (the enable comes from the read pointer, and clk_half registers read the entry), so with
-# 1.2 ns between them at most 0.1 ns stays inside the 0.7 ns skew limit. Global-route estimates after the tree gave
-# 0.5 to 1.0 ns at 200 um, and 0.5 to 0.9 ns at 300 um, where the ungated clk_qtr registers came 0.2 ns earlier and
-# spread the clock to 0.69 ns; the top builds at 200 (runs/recovery.rst, top run 14).
-set top_buffer_distance 200
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $top_buffer_distance \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets [join $local_nets]]
 if { [env_var_exists_and_non_empty CTS_BUF_LIST] } {
   lappend ::env(CTS_ARGS) -buf_list $::env(CTS_BUF_LIST)

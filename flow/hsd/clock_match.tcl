@@ -35,9 +35,136 @@ while { [$register findITerm CLK] eq "NULL" } {
 }
 set leaf_net [[$register findITerm CLK] getNet]
 set branch_net [[[[$leaf_net getFirstOutput] getInst] findITerm A] getNet]
+# The kit's fanout limit of 8 holds on clock nets too: a branch that already drives eight pins gives the leaf instead.
+if { [llength [$branch_net getITerms]] > 8 } {
+  set branch_net $leaf_net
+}
+if { [llength [$branch_net getITerms]] > 8 } {
+  utl::error FLW 936 "no net near out_valid's clock pin has room for the out_clk port buffer"
+}
 [$port_buffer findITerm A] disconnect
 [$port_buffer findITerm A] connect $branch_net
 utl::info FLW 922 "out_clk taken from [$branch_net getName], [llength [$branch_net getITerms]] pins"
+
+# Output FIFO entry subtrees
+# Each FIFO entry's 64 registers spread over about 1,480 by 370 um along the result ports, and the tree builder, at
+# 100 um between buffers, strings eight levels of sg13g2_buf_16 below each entry's gate: 0.9 to 1.2 ns in top run 13.
+# Both ends of the entry cross to clk_half (the gate's enable comes from the read pointer, and clk_half registers
+# read the entry), so with 1.2 ns between them at most 0.1 ns stays inside the 0.7 ns skew limit. At 200 um between
+# buffers for the whole top (top run 14) the subtrees came to 0.5 to 1.0 ns, but the top's other leaves ran long, one
+# to 179 ps of clock slew at the typical corner against 150. Here each entry's subtree is built again by location:
+# its registers are split in halves across the longer side of their box until eight or fewer remain (the kit's
+# fanout limit), each group gets a leaf buffer at its centre, and the leaves are grouped the same way under buffers
+# of their own until one buffer, which the gate drives, is left: two levels for 64 registers. With groups of four,
+# three levels took 0.82 ns from the gate's clock pin to the registers on placement estimates, 0.16 to 0.22 ns a level
+# at the slow corner. The gate keeps the place that the tree builder gave it for the old subtree, ahead of the
+# registers' leaves, and clk_qtr's local root is matched afterwards by the midpoint (below).
+proc hsd_bisect { items limit } {
+  if { [llength $items] <= $limit } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set dy [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $dx >= $dy ? 1 : 2 }] $items]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [hsd_bisect [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [hsd_bisect [lrange $sorted $half end] $limit]]
+}
+
+# One level of buffers over items {iterm x y}, eight or fewer each; returns the buffers' inputs as items
+proc hsd_buffer_level { items prefix } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set level {}
+  set index 0
+  foreach group [hsd_bisect $items 8] {
+    set x [expr { int([::tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]) }]
+    set y [expr { int([::tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]) }]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend level [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  return $level
+}
+
+set rebuilt 0
+foreach gate [$block getInsts] {
+  if { [[$gate getMaster] getName] ne "sg13g2_slgcp_1" || ![string match u_out_fifo.* [$gate getName]] } {
+    continue
+  }
+  if { ![regexp {g_entry\\?\[([0-9]+)\\?\]} [$gate getName] -> entry] } {
+    utl::error FLW 937 "no entry number in [$gate getName]"
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  # The old subtree: its buffers, the tree builder's dummy loads among them, and the registers below
+  set buffers {}
+  set sinks {}
+  set nets [list $gate_net]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]] } {
+        lappend buffers $load
+        foreach output [$load getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        set box [$iterm getBBox]
+        lappend sinks [list $iterm [$box xCenter] [$box yCenter]]
+      }
+    }
+  }
+  if { [llength $sinks] == 0 } {
+    utl::error FLW 938 "clock gate [$gate getName] reaches no register"
+  }
+  foreach item $sinks {
+    [lindex $item 0] disconnect
+  }
+  set old_nets {}
+  foreach buffer $buffers {
+    foreach output [$buffer getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        lappend old_nets [$output getNet]
+      }
+    }
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $old_nets {
+    odb::dbNet_destroy $net
+  }
+  # The new subtree
+  set level [hsd_buffer_level $sinks fifo_entry${entry}_leaf]
+  set depth 1
+  while { [llength $level] > 1 } {
+    set level [hsd_buffer_level $level fifo_entry${entry}_level$depth]
+    incr depth
+  }
+  [lindex $level 0 0] connect $gate_net
+  utl::info FLW 939 [format "FIFO entry %s: %d tree buffers taken out, %d registers on %d levels of sg13g2_buf_16" \
+    $entry [llength $buffers] [llength $sinks] $depth]
+  incr rebuilt
+}
+if { $rebuilt != 16 } {
+  utl::error FLW 941 "rebuilt $rebuilt FIFO entry subtrees, expected 16"
+}
 
 # Calibration macros on the register tree
 # Each macro's clock pin, left open during the tree build, takes a buffer of the leaves' master beside it, driven by
