@@ -512,8 +512,8 @@ them (``runs/reports/own_checks_run13.txt``,
   it. Each stopped the check with ``did not run`` and a failure. The flag
   is gone, and a gate's clock pin is now read for its latency.
 
-Top run 14: the clock check's two misses
-----------------------------------------
+Top runs 14 and 15: the clock check's two misses
+------------------------------------------------
 
 Both misses of the clock check on top run 13 come from the top's
 ``clk_qtr`` tree, whose sinks are now mostly the output FIFO's 16 gated
@@ -549,9 +549,10 @@ entry registers both end crossings against the same ``clk_half``
 registers, and matching the mean of the top's ``clk_qtr`` registers to the
 lanes' ``clk_half`` registers left the gate pins 1.24 ns early.
 
-Three changes, judged on the tree stage's global-route estimates
-(``FLW-0921`` and the new ``FLW-0932`` lines of ``flow/hsd/clock_match.tcl``)
-in separate builds on lane run 14's views, at three threads each:
+Changes, in the order they were tried. Tree-stage figures are the
+clock stage's global-route estimates (``FLW-0921`` and the new ``FLW-0932``
+lines of ``flow/hsd/clock_match.tcl``), in separate builds on lane run 14's
+views.
 
 - The calibration macros hang beside the nearest ``clk_qtr`` buffer that
   drives flip-flops and no gate.
@@ -560,50 +561,113 @@ in separate builds on lane run 14's views, at three threads each:
   lanes' ``clk_half`` register arrival, so that both ends of the FIFO's
   crossings fall on either side of the ``clk_half`` registers.
   ``clk_core`` and ``clk_half`` keep the mean.
-- The top's tree builder places buffers farther apart, which shortens the
-  FIFO subtrees.
+- Shallower FIFO subtrees, first by placing the top's tree buffers farther
+  apart (top run 14), then by building each entry's subtree again after the
+  tree (top run 15).
+- The same midpoint measured again on the extraction of the routed top, in
+  the trunk trim stage (``flow/hsd/trunk_window.tcl``,
+  ``flow/hsd/trunk_trim.tcl``), which moves ``clk_qtr``'s local root by
+  whole buffers.
 
 .. list-table:: Top tree stage, slow corner, global-route estimates after the match, ns
    :header-rows: 1
 
-   * - buffers apart
+   * - FIFO subtrees
      - top clock buffers
-     - FIFO subtree depth
      - ``clk_qtr`` gate pins
      - gated registers
      - ungated registers and macros
-   * - 100 um (as top run 13)
+   * - builder, 100 um apart (as top run 13)
      - 866
-     - 8
      - from 2.721
      - to 3.983
      - (not logged)
-   * - 200 um
+   * - builder, 200 um apart (top run 14)
      - 668
-     - 4 to 5
      - 2.827 to 2.863
      - 3.362 to 3.825
      - 3.284 to 3.382
-   * - 300 um
+   * - builder, 300 um apart (trial)
      - 596
-     - 4
      - 2.837 to 2.879
      - 3.376 to 3.795
      - 3.111 to 3.206
+   * - rebuilt, groups of four, three levels (trial)
+     - (not logged)
+     - 2.794 to 2.836
+     - 3.334 to 3.760
+     - 3.410 to 3.623
+   * - rebuilt, groups of eight, two levels (top run 15)
+     - (not logged)
+     - 2.864 to 2.906
+     - 3.403 to 3.755
+     - 3.481 to 3.727
 
-At 100 um the span of 1.26 ns leaves at most 0.07 ns inside the 0.7 ns
-limit at either end. At 300 um the builder put the ungated registers
-0.2 ns earlier, which spreads ``clk_qtr`` to 0.69 ns. At 200 um the gate
-pins come about 0.45 ns before the top's ``clk_half`` registers (3.29 to
-3.32 ns) and the latest entry register about 0.5 ns after them, with
-``clk_qtr`` spread over 0.54 ns; the top builds at 200 um
-(``flow/hsd/clock.tcl``), which also takes 198 ``sg13g2_buf_16`` out of
-the top's trees. ``clk_core`` and ``clk_half`` read the same as before
-(``clk_core`` 3.110 ns mean against the lanes' 3.157 ns, ``clk_half``
-3.306 ns against 3.317 ns).
+Top run 14 (tree buffers 200 um apart, flow of ``ec88001``, lane run 14's
+views) went to GDS in 2 h 7 min at eight threads. The clock check still
+failed (``runs/reports/clock_check_run14.txt``): crossing skew -0.984 ns
+at the slow corner, again from ``read_ptr[4]`` to FIFO entry 9's gate,
+while ``clk_qtr``'s spread came down to 0.465 ns and the calibration
+macros no longer stood out. The extraction read ``clk_qtr``'s whole tree
+0.4 to 0.5 ns faster than the clock stage's estimates had (entry
+registers at most 3.346 ns against 3.825 ns estimated), so the midpoint
+that the clock stage had placed on the ``clk_half`` registers moved off
+them after routing. The measurement on the extraction and the trim of
+``clk_qtr``'s local root came from this; the trim stage, tried on a copy
+of top run 14's routed database, read a midpoint of 2.948 ns against the
+top's ``clk_half`` registers at 3.505 ns and put six buffers in front of
+``clk_qtr_local`` (``FLW-0988``, ``FLW-0991``); that copy was stopped in
+its detailed route once top run 15 was started.
+
+The whole sign-off of top run 14 (``signoff run signoff/hsd.toml``, with
+the power goal's pending row taken out in that worktree) failed three
+checks, each found here for the first time:
+
+- ``electrical``: fanout 9 at ``clkbuf_1_0_0_clk_half_local_net/X``
+  (at most 8). With the shallower tree the ``out_clk`` port buffer joined a
+  branch that already drove eight pins. It now takes the ``out_valid``
+  leaf where the branch is full.
+- ``clocks``: clock slew 178.99 ps at the typical corner at
+  ``u_bridge.qtr_enable`` and three other pins (at most 150). Their leaf,
+  at 200 um between buffers, drove five registers up to 400 um away across
+  the calibration macros (0.19 pF of wire). The top therefore keeps 100 um
+  between buffers, and only the FIFO subtrees are built again.
+- ``lvs``: ``inside/hsd_lane`` found no sign-off of the lane in that build
+  (its ``build/signoff``), which ``make signoff`` runs first; the lane
+  itself is lane run 14, signed off.
+
+The other 23 checks that had finished passed, ``bench`` and ``gatesim``
+among them (``runs/reports/hsd_signoff_run14_partial.txt``).
+
+Below each FIFO gate of top run 15 the tree builder's subtree (33 to 43
+buffers) is taken out and built again: the registers split in halves
+across the longer side of their box down to eight, a leaf
+``sg13g2_buf_16`` at each group's centre, and one ``sg13g2_buf_16`` over
+the eight leaves, which the gate drives. On placement estimates a first
+form with groups of four and three levels took 0.82 ns from the gate's
+clock pin to the registers (0.16 to 0.22 ns a level); two levels keep the
+levels' share to about 0.45 ns.
 
 The clock check itself warned 701 times ``object 'NULL' not found`` while
 it searched the gated subtrees: the tree builder's dummy loads
 (``clkload*``) are buffers whose output drives no net. Their subtree now
 ends there without a warning; the figures did not change (check rerun on
 top run 13).
+
+Lane run 14 repeated
+--------------------
+
+The lane was built again in a fresh clone of ``1055f32`` with an empty
+``build/`` (eight threads, as lane run 14), to see that a release build
+gives the same lane. Its logs matched lane run 14's up to global routing,
+but the final netlist differed in 144 lines: the ECO's register-input
+repair (``mend_register_inputs`` in ``flow/common/eco.tcl``) took its
+endpoints in the order of their hold slack, and two endpoints on one net
+with equal slack came in the other order, so they swapped delay cells. The
+repeat read setup +0.493 ns and hold +0.056 ns on the ECO's extraction
+against +0.494 ns and +0.045 ns. The repair now takes its pins in name
+order. The ECO stage was run again with that change on the same routed
+database (lane run 15, ``build/`` of the same clone): again 633 delay cells
+at 414 register inputs, setup +0.486 ns and hold +0.045 ns on the ECO's
+extraction. Top run 15 is built on its views. Lane run 15 has had no
+sign-off run of its own.
