@@ -636,8 +636,11 @@ checks, each found here for the first time:
   (its ``build/signoff``), which ``make signoff`` runs first; the lane
   itself is lane run 14, signed off.
 
-The other 23 checks that had finished passed, ``bench`` and ``gatesim``
-among them (``runs/reports/hsd_signoff_run14_partial.txt``).
+The other 23 checks that had finished passed, ``slack``, ``crossings``,
+``bench``, ``gatesim``, ``ir`` and ``routing`` among them
+(``runs/reports/hsd_signoff_run14_partial.txt``). The run was stopped in
+``drc`` and ``mutants`` once top run 15 was under way, so ``drc``,
+``mutants``, ``levels``, ``goals`` and ``record`` were not judged.
 
 Below each FIFO gate of top run 15 the tree builder's subtree (33 to 43
 buffers) is taken out and built again: the registers split in halves

@@ -339,6 +339,28 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - n/a (router 0)
      - 229,440
      - :doc:`recovery`
+   * - top-14
+     - hsd
+     - flow of ``ec88001`` (tree buffers 200 um apart, ``clk_qtr`` by the midpoint), lane-14 views
+     - GDS; clock check fails (crossing skew -0.984 ns at a FIFO gate); whole sign-off: ``electrical`` (fanout 9), ``clocks`` (179 ps typical slew) and ``lvs`` (no lane sign-off in that build) fail, 23 others pass
+     - +0.352 (flow)
+     - 0
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - :doc:`recovery`
+   * - lane-14 repeat, lane-15
+     - hsd_lane
+     - fresh clone of ``1055f32``; ECO again at ``0c8f723``
+     - repeat: same as lane-14 to global route, ECO order of equal slacks differs (144 netlist lines); lane-15: ECO in name order, GDS and views
+     - +0.486 (flow)
+     - 0
+     - +0.045 (flow)
+     - 0
+     - n/a
+     - n/a
+     - :doc:`recovery`
 
 Function runs (bench, mutants) are in :doc:`function`. ``notes_flow.md``
 keeps the raw notes of the first flow runs: commands, stage times and
