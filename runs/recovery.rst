@@ -651,6 +651,58 @@ form with groups of four and three levels took 0.82 ns from the gate's
 clock pin to the registers (0.16 to 0.22 ns a level); two levels keep the
 levels' share to about 0.45 ns.
 
+Top run 15 (flow of ``c5fd65f``, lane run 15's views, eight threads) went
+from synthesis to GDS in about 1 h 50 min. Its trim stage read
+``clk_qtr``'s sinks and gate pins from 2.696 to 3.518 ns on the
+extraction, a midpoint of 3.107 ns against the top's ``clk_half``
+registers at 3.408 ns, and put three buffers in front of
+``clk_qtr_local``; it also moved lanes 0 and 3 by one step on
+``clk_core`` and lanes 2 and 3 by one off ``clk_half``. On the final
+databases (``runs/reports/clock_check_run15.txt``,
+``runs/reports/flat_timing_run15.txt``):
+
+.. list-table:: Top run 15 on lane run 15, own checks, ns
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - insertion, latest sink
+     - 3.733 (``clk_qtr``, FIFO entry 8)
+     - 1.672
+   * - spread: clk_core, clk_half, clk_qtr, hclk
+     - 0.579, 0.318, 0.273, 0.266
+     - 0.313, 0.145, 0.154, 0.124
+   * - worst crossing skew
+     - +0.666 (``u_clocks.qtr_released`` to ``u_bridge.qtr_alive``)
+     - +0.331
+   * - lane clock window, lanes 0 to 3
+     - -0.091, +0.051, +0.045, -0.096
+     - -0.047, +0.015, +0.007, -0.049
+   * - flat timing, functional setup / hold
+     - +0.055 / +0.144
+     - +2.868 / +0.018
+
+The clock check passes (``CLOCKS PASS``) and flat timing passes in both
+modes. The FIFO gates' clock pins are no longer the worst crossing; the
+worst is now a reset release from a top ``clk_core`` register at 2.98 ns
+into a ``clk_qtr`` register at about 3.65 ns, 0.034 ns inside the limit:
+the trim moves ``clk_qtr``'s ungated registers with the FIFO. Flat timing's
+worst setup is the port path ``tap2_data[7]`` into lane 2's input register
+(+0.055 ns, against the port budget). The trim's single step of 0.148 ns
+took lanes 0 and 3 from +0.079 and +0.223 ns to -0.091 and -0.096 ns,
+inside the 0.18 ns nominal window.
+
+``signoff run signoff/hsd.toml --only`` with the timing, power, layout
+and logic groups (not routing, drc, rtl or the bench groups), in the same
+build as lane run 15's whole sign-off: 18 checks passed, among them
+``electrical`` and ``clocks``, which top run 14 failed. Setup +0.235 ns
+(functional, slow), hold +0.027 ns (shift, fast); the top's own logic
+draws 6.93 mW (``power/instances.tsv``), the block about 63.8 mW with
+four lanes at 14.22 mW. Placed standard cells (``scripts/size_report.py``,
+which now counts the FIFO subtree and trim buffers as clock tree): 24,774
+a lane and 10,295 in the top, 109,391 for the block.
+
 The clock check itself warned 701 times ``object 'NULL' not found`` while
 it searched the gated subtrees: the tree builder's dummy loads
 (``clkload*``) are buffers whose output drives no net. Their subtree now

@@ -362,6 +362,18 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - n/a
      - :doc:`recovery`
 
+   * - top-15
+     - hsd
+     - flow of ``c5fd65f`` (FIFO subtrees rebuilt, ``clk_qtr`` trimmed on the extraction), lane-15 views
+     - GDS; clock check and flat timing pass; sign-off ``--only`` without routing, drc, rtl and the bench groups: 18 checks pass
+     - +0.235 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 0
+     - n/a
+     - n/a
+     - :doc:`recovery`
+
 Function runs (bench, mutants) are in :doc:`function`. ``notes_flow.md``
 keeps the raw notes of the first flow runs: commands, stage times and
 memory, and the findings along the way.

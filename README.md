@@ -63,34 +63,50 @@ What has landed, on `main`:
   pins within 32 um), decaps placed before detailed routing, antenna
   values on the pins of the lane and hand-off abstracts, and the top's
   hold repair at 0.05 ns with its output ports left to the ECO stage
-  ([runs/flow_cells.rst](runs/flow_cells.rst)).
+  ([runs/flow_cells.rst](runs/flow_cells.rst)). The lane's ECO mends hold
+  at register inputs on the extraction, in pin name order, so that a clean
+  repeat builds the same lane.
+- The top's `clk_qtr` tree: the output FIFO's entry subtrees are built
+  again after the tree (two levels of `sg13g2_buf_16` in place of the tree
+  builder's eight), the local root is matched by the midpoint of its sinks
+  and gate clock pins and matched again on the extraction of the routed
+  top, and the calibration macros hang on a register leaf
+  ([runs/recovery.rst](runs/recovery.rst), top runs 14 and 15).
 - The clock check reports every gated sink against 5.1 ns, and flat timing
   the lane result to merge path (DR14).
 
-Figures of release 1.2 so far, from lane run 14 and top run 13 (RTL of
-`a54db09` with `33d2a73`, flow of `9d62fd1`, which `main` still builds
-unchanged; records up to `674ccb2`; [runs/recovery.rst](runs/recovery.rst)):
+Figures of release 1.2 so far, from lane run 15 and top run 15 (flow and
+RTL of `c5fd65f`, which `main` builds unchanged; records up to the commit
+that carries this text; [runs/recovery.rst](runs/recovery.rst)). Neither
+is the release build: that is one `make signoff` from a clean checkout,
+still to come.
 
 | target | release 1.2 | measured | source |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | `SIGNOFF PASS hsd_lane`, 29 checks, setup +0.544 ns, hold +0.056 ns | whole `signoff run --record`, lane run 14 |
-| lane power | at most 26.5 mW | 14.22 mW (release 1.1: 38.07) | lane sign-off, run 14 |
-| top sign-off | SIGNOFF PASS | open: 20 checks pass in a `--only` run (setup +0.551 ns, hold +0.036 ns); routing, drc, rtl, the bench groups and a whole run not yet done | top run 13 |
-| block power | at most 114 mW | 63.87 mW (release 1.1: 162.5), not yet in a whole run | top `--only` run, run 13 |
-| placed cells | at most 120,000 | 109,826: 24,774 a lane, 10,730 top (release 1.1: 138,555) | `scripts/size_report.py`, runs 14 and 13 |
-| flat timing | not negative | setup +0.438 ns slow; hold +0.148 ns slow, +0.011 ns fast, both modes | `scripts/flat_timing.sh`, runs 14 and 13 |
-| own checks | pass | scan (both levels), phase, DR13 registers on the final netlists and four-state pass; clock check fails: clk_qtr spread 1.173 ns and a crossing skew of -1.240 ns at a FIFO gate, over 0.7 (listed) | own checks, runs 14 and 13 |
-| lane utilization | 53% +- 2 | 49.9% placed in the frozen outline: open, listed in `signoff/pending` | lane run 11 (same placement as 14) |
+| lane sign-off | SIGNOFF PASS | `SIGNOFF PASS hsd_lane`, 30 checks, setup +0.541 ns, hold +0.054 ns | whole `signoff run`, lane run 15 |
+| lane power | at most 26.5 mW | 14.22 mW (release 1.1: 38.07) | lane sign-off, run 15 |
+| top sign-off | SIGNOFF PASS | open: in an `--only` run, 18 checks pass (setup +0.235 ns, hold +0.027 ns); routing, drc, rtl, the bench groups and a whole run in one build with the lane's not yet done | top run 15 |
+| block power | at most 114 mW | about 63.8 mW: top 6.93 mW and 4 x 14.22 mW (release 1.1: 162.5), not yet in a whole run | top `--only` run, run 15 |
+| placed cells | at most 120,000 | 109,391: 24,774 a lane, 10,295 top (release 1.1: 138,555) | `scripts/size_report.py`, runs 15 |
+| flat timing | not negative | setup +0.055 ns slow (port `tap2_data[7]` into lane 2); hold +0.144 ns slow, +0.018 ns fast, both modes | `make flat-timing`, runs 15 |
+| clock check | insertion 5.1 ns, skew 0.7 ns, lane window | passes: insertion 3.733 ns (clk_qtr), spread 0.579 ns (clk_core), crossing skew +0.666 ns slow, +0.331 ns fast | `make clock-check`, runs 15 |
+| own checks | pass | scan (both levels), phase, DR13 registers on the final netlists and four-state passed on runs 14 and 13; not yet run on runs 15 | own checks |
+| lane utilization | 53% +- 2 | 49.9% placed in the frozen outline: open, listed in `signoff/pending` | lane run 11 (same placement as 14 and 15) |
 
-The ECO stage now mends hold at register inputs on the extraction: lane
-run 11 met hold at global route and missed it by 0.144 ns routed, since
-the estimates read the short capture-to-window nets about twice as heavy
-as routed; lane run 14 took 633 delay cells there and met hold. Still to
-come for release 1.2: the clock check's two misses (the calibration
-macros' clk_qtr clock and the crossing skew at the FIFO gates, which need
-a top run), the top's whole sign-off, the clean
-`make signoff`, the release runs and `make handoff`. The layout of lane
-run 14 is [doc/images/hsd_lane_routed_run14.png](doc/images/hsd_lane_routed_run14.png).
+Lane run 14 and top run 13 (flow of `9d62fd1`) gave SIGNOFF PASS
+`hsd_lane` in a whole run and 20 passing top checks in an `--only` run
+(63.87 mW for the block, 109,826 placed cells), but the clock check failed
+on top run 13: `clk_qtr` spread 1.173 ns and a crossing skew of -1.240 ns
+at a FIFO gate's clock pin. Top run 14 built the top's trees with buffers
+200 um apart, which shortened the FIFO subtrees but still missed the
+crossing skew (-0.984 ns) and broke the fanout and typical clock-slew
+limits in its whole sign-off; top run 15 keeps 100 um and builds the FIFO
+subtrees itself. Still to come for release 1.2: the top's whole sign-off
+in one build with the lane's, the clean `make signoff`, the release runs
+and `make handoff`. The layout of lane run 14 is
+[doc/images/hsd_lane_routed_run14.png](doc/images/hsd_lane_routed_run14.png)
+(lane run 15 differs from it only in the ECO's delay cells) and of top run 15
+[doc/images/hsd_routed_run15.png](doc/images/hsd_routed_run15.png).
 
 ## RTL freeze
 
@@ -191,13 +207,18 @@ notes and [runs/handoff.rst](runs/handoff.rst) the hand-off runs.
 ## Open items
 
 `signoff/pending` lists release 1.2's open targets: the block's power
-goal, met at 63.87 mW in top run 13's `--only` run but not yet in a whole
-top sign-off run, the clock check's two misses on top run 13, and the lane
-utilization, which the frozen outline and
-the floorplan check's 53% +- 2 cannot both meet (49.9% placed). The lane's
-power goal and the placed-cell target are met (lane run 14, top run 13)
-and left the list. Release 1.1's final build had no open item.
+goal, met at about 63.8 mW in top run 15's `--only` run but not yet in a
+whole top sign-off run in one build with its lane, and the lane
+utilization, which the frozen outline and the floorplan check's 53% +- 2
+cannot both meet (49.9% placed). The clock check passes on top run 15 and
+left the list, as did the lane's power goal and the placed-cell target.
+Release 1.1's final build had no open item.
 
+- The worst crossing skew of top run 15 is +0.666 ns at the slow corner,
+  from `u_clocks.qtr_released` (clk_core) to `u_bridge.qtr_alive`
+  (clk_qtr), 0.034 ns inside the limit: the trim of `clk_qtr` on the
+  extraction moved its ungated registers with its FIFO, while the top's
+  earliest clk_core registers stay at 2.98 ns.
 - The trunk trim (`flow/hsd/trunk_trim.tcl`) measures and moves the lanes at
   the slow corner only, with a step of 0.148 ns taken from top run 9. The
   fast corner is judged afterwards by the ECO stage's measurement and the
