@@ -695,13 +695,24 @@ inside the 0.18 ns nominal window.
 
 ``signoff run signoff/hsd.toml --only`` with the timing, power, layout
 and logic groups (not routing, drc, rtl or the bench groups), in the same
-build as lane run 15's whole sign-off: 18 checks passed, among them
-``electrical`` and ``clocks``, which top run 14 failed. Setup +0.235 ns
+build as lane run 15's whole sign-off: ``SIGNOFF PARTIAL``, all 20 checks
+that it ran passed, among them ``electrical`` and ``clocks``, which top run
+14 failed, and ``levels`` and ``lvs`` on lane run 15's sign-off
+(``runs/reports/hsd_signoff_run15_partial.txt``). Setup +0.235 ns
 (functional, slow), hold +0.027 ns (shift, fast); the top's own logic
-draws 6.93 mW (``power/instances.tsv``), the block about 63.8 mW with
+draws 6.93 mW (``power/instances.tsv``), the block 63.82 mW with
 four lanes at 14.22 mW. Placed standard cells (``scripts/size_report.py``,
 which now counts the FIFO subtree and trim buffers as clock tree): 24,774
 a lane and 10,295 in the top, 109,391 for the block.
+
+``make clock-check-catches`` on the same databases: the late lane clock
+(``tests/faults/lane_clock_late.tcl``) failed the check as it must, with
+the window line at 0.18 ns. The gated-group fault
+(``tests/faults/gated_group_late.tcl``) did not run: it used
+``get_pins -leaf`` as the clock check had, and the check reported
+``did not run`` and the target failed. Without the flag, and with the
+boundary pins passed over by their property, the fault ran and failed the
+check on lane 2's gated ``clk_core`` registers at 5.207 ns against 5.1 ns.
 
 The clock check itself warned 701 times ``object 'NULL' not found`` while
 it searched the gated subtrees: the tree builder's dummy loads

@@ -365,7 +365,7 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
    * - top-15
      - hsd
      - flow of ``c5fd65f`` (FIFO subtrees rebuilt, ``clk_qtr`` trimmed on the extraction), lane-15 views
-     - GDS; clock check and flat timing pass; sign-off ``--only`` without routing, drc, rtl and the bench groups: 18 checks pass
+     - GDS; clock check and flat timing pass; sign-off ``--only`` without routing, drc, rtl and the bench groups: 20 checks pass, ``levels`` and ``lvs`` among them
      - +0.235 (sign-off)
      - 0
      - +0.027 (sign-off)

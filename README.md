@@ -85,8 +85,8 @@ still to come.
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | `SIGNOFF PASS hsd_lane`, 30 checks, setup +0.541 ns, hold +0.054 ns | whole `signoff run`, lane run 15 |
 | lane power | at most 26.5 mW | 14.22 mW (release 1.1: 38.07) | lane sign-off, run 15 |
-| top sign-off | SIGNOFF PASS | open: in an `--only` run, 18 checks pass (setup +0.235 ns, hold +0.027 ns); routing, drc, rtl, the bench groups and a whole run in one build with the lane's not yet done | top run 15 |
-| block power | at most 114 mW | about 63.8 mW: top 6.93 mW and 4 x 14.22 mW (release 1.1: 162.5), not yet in a whole run | top `--only` run, run 15 |
+| top sign-off | SIGNOFF PASS | open: `SIGNOFF PARTIAL`, 20 checks pass in an `--only` run, `levels` and `lvs` among them (setup +0.235 ns, hold +0.027 ns); routing, drc, rtl, the bench groups and a whole run in one build with the lane's not yet done | top run 15 |
+| block power | at most 114 mW | 63.82 mW: top 6.93 mW and 4 x 14.22 mW (release 1.1: 162.5), not yet in a whole run | top `--only` run, run 15 |
 | placed cells | at most 120,000 | 109,391: 24,774 a lane, 10,295 top (release 1.1: 138,555) | `scripts/size_report.py`, runs 15 |
 | flat timing | not negative | setup +0.055 ns slow (port `tap2_data[7]` into lane 2); hold +0.144 ns slow, +0.018 ns fast, both modes | `make flat-timing`, runs 15 |
 | clock check | insertion 5.1 ns, skew 0.7 ns, lane window | passes: insertion 3.733 ns (clk_qtr), spread 0.579 ns (clk_core), crossing skew +0.666 ns slow, +0.331 ns fast | `make clock-check`, runs 15 |
@@ -207,7 +207,7 @@ notes and [runs/handoff.rst](runs/handoff.rst) the hand-off runs.
 ## Open items
 
 `signoff/pending` lists release 1.2's open targets: the block's power
-goal, met at about 63.8 mW in top run 15's `--only` run but not yet in a
+goal, met at 63.82 mW in top run 15's `--only` run but not yet in a
 whole top sign-off run in one build with its lane, and the lane
 utilization, which the frozen outline and the floorplan check's 53% +- 2
 cannot both meet (49.9% placed). The clock check passes on top run 15 and
