@@ -665,10 +665,14 @@ gate takes its enable from the ``clk_half`` read pointer and ``clk_half``
 registers read the entry, so the gate's clock pin and the entry registers
 both end crossings, a subtree delay apart, and the midpoint puts the two
 ends on either side of the ``clk_half`` registers. The entries spread over
-about 1.5 mm along the result ports, and the top's tree builder places
-buffers 200 um apart, against 100 um in the lane, which keeps each entry's
-subtree to 0.5 to 1.0 ns. The calibration macros hang beside the nearest
-leaf of ``clk_qtr`` that drives registers and no gate. The scan lockup latches hang on their lane's ``clk_core`` pin net,
+about 1.5 mm along the result ports, so after the tree each entry's
+subtree is built again by location, two levels of ``sg13g2_buf_16`` over
+groups of eight registers, in place of the tree builder's eight levels.
+Global-route estimates read this tree about 0.4 ns slower than its
+extraction, so the trunk trim measures the midpoint again on the
+extraction of the routed top and moves ``clk_qtr``'s local root by whole
+buffers (``flow/hsd/trunk_trim.tcl``). The calibration macros hang beside
+the nearest leaf of ``clk_qtr`` that drives registers and no gate. The scan lockup latches hang on their lane's ``clk_core`` pin net,
 and ``out_clk`` is taken from the tree one level above the ``out_valid``
 register, so that the result port's clock leaves with about the latency of
 the registers that launch and capture there.
