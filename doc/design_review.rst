@@ -211,14 +211,3 @@ second review's case of two peaks that trade strength between neighbouring
 points (1,000 and 990 at bands 5 and 10, then 990 and 1,000) did not fail:
 the peaks are put in band order and the thickness takes the magnitude. Bench
 run ``restart`` compares 72 such pairs.
-
-A bench probe found one weakness that has no fix in the frozen RTL. The
-interface allows the ``clk_qtr`` end of the bridge to enter reset at its
-third edge when its synchronizer resolves late, which can come up to
-103.4 ns after ``hresetn`` falls (three ``clk_qtr`` periods), while the
-``hclk`` end leaves reset after the 80 ns minimum. With that late entry
-emulated in a copy of the RTL, bench run ``reset_transfer`` reads a spurious
-``FIFO_OVF`` in ``STATUS``. The frozen RTL passes only because simulated
-synchronizers never resolve late. A minimum ``hresetn`` length of at least
-104 ns would close it; the specification's 80 ns stands, and the case is
-listed in :doc:`verification` as a known weakness.

@@ -424,7 +424,7 @@ Resets
 low and may be asserted at any time. ``rst_n`` may also be released at any
 time, since every domain takes both of its edges through a synchronizer.
 ``hresetn`` is released just after an ``hclk`` edge by the system's reset
-controller, as AMBA has it. Each reset must be held low for at least 80 ns,
+controller, as AMBA has it. Each reset must be held low for at least 110 ns,
 with ``clk_core`` and ``hclk`` running. The two resets may come in either
 order, alone or together. The full rules are in :doc:`interface`, section
 Resets.

@@ -105,7 +105,8 @@ ignored. A start of frame that arrives while the tap's frame is still in
 progress is misplaced: the lane sets ``STATUS.SOF_ERR``, drops the frame in
 progress and starts a new frame with that pixel as row 0, column 0.
 
-The four taps carry one frame timing. The decoder starts a frame once all
+The four taps carry one frame timing. Each pixel of a frame arrives on the
+four taps within 1,024 cycles of each other. The decoder starts a frame once all
 four taps have shown its start of frame, provided that the last of the
 four arrives at most 1,024 ``clk_core`` cycles after the first (a skew of
 exactly 1,024 cycles is accepted). If the fourth start of frame has not
@@ -116,8 +117,10 @@ A start of frame that arrives after such a time-out opens a new window of
 
 A misplaced start of frame also ends the frame in progress in the other
 lanes: no strip of that frame is started after it, so the rest of that
-frame is not sent. Points of a strip that had already started may still be
-sent.
+frame is not sent. A strip that had already started is ended in the lane of
+the misplaced start of frame, and its points are sent only for the columns
+that had been read by then. Every point that is sent belongs to its own
+frame.
 
 Pixels are taken only while the decoder runs (see Enable). When
 ``CTRL.ENABLE`` is cleared, the lanes drop the frame in progress and wait
@@ -194,7 +197,7 @@ handled as a single transfer. ``haddr[1:0]`` is ignored.
 Registers in the ``hclk`` domain answer with no wait state. Accesses to the
 lane coefficients and to the calibration table cross to another clock and
 insert wait states until the far side has taken the write or returned the
-data: about 7 ``hclk`` cycles for a coefficient write and 14 to 16 for a
+data: 4 to 7 wait states for a coefficient write and 10 to 17 for a
 calibration access. An ERROR response takes the usual
 two cycles. Unmapped addresses read as zero, and writes to them are ignored.
 
@@ -259,7 +262,7 @@ Register map
      - ``CAL[A]``
      - RW
      - none
-     - calibration word A (0 to 1023); ``[19:0]`` is the height
+     - calibration word A (0 to 1023), all 32 bits stored and read back; ``[19:0]`` is the height
 
 Fields that are not listed read as zero. ``DARK`` and ``GAIN`` read as
 zero. Their reset values are those of ``rst_n``, since they are held in the
@@ -270,14 +273,19 @@ of the bridge is in reset, as seen in the ``hclk`` domain. It is set from
 the second ``hclk`` edge after ``rst_n`` falls (the third when the
 synchronizer's first stage resolves late) until both ends have left reset
 and the ``hclk`` domain has seen it, and also while ``hresetn`` holds the far
-ends of the bridge in reset. The ``clk_qtr`` end first runs at the 18th
+ends of the bridge in reset. After ``hresetn`` rises the bit reads 1 until
+two (three) ``hclk`` edges after the third (fourth) ``clk_qtr`` edge. The ``clk_qtr`` end first runs at the 18th
 ``clk_core`` edge after ``rst_n`` rises, two ``clk_qtr`` edges after its
 domain, so the bit stays set at least until one ``hclk`` period after that
 edge.
 
 Enable. The decoder follows ``CTRL.ENABLE`` through a synchronizer into
 ``clk_core``. It stops at the third ``clk_core`` edge after ``ENABLE`` is
-cleared (the fourth when the synchronizer resolves late), and the output
+cleared (the fourth when the synchronizer resolves late). The decoder
+answers each change through a synchronizer into ``hclk``, and a clear that
+comes before the answer to the last set is passed on only with that
+answer, up to four ``clk_core`` cycles and four ``hclk`` cycles after the
+set. The output
 FIFO takes no point after the next ``clk_qtr`` edge. Points that have not
 reached the FIFO by then are dropped, and the words in it are sent. The
 decoder starts at the first edge that ends ``p = 15`` once it sees
@@ -288,8 +296,8 @@ A start of frame is therefore always taken when it arrives at least 20
 was last cleared.
 
 Configuration taken at enable. ``FRAME``, ``PEAK_MIN`` and ``INDEX`` are
-copied into the decoder when it starts. Writing them while the decoder is
-enabled has no effect until the next enable. ``BLOCKS`` values of 0 or above
+taken at the ``CTRL`` write that sets ``ENABLE``. Writing them while
+``ENABLE`` is set has no effect until the next enable. ``BLOCKS`` values of 0 or above
 96 are not supported.
 
 Lane coefficients. A write to ``DARK`` or ``GAIN`` is passed to the lane in
@@ -297,7 +305,8 @@ the ``clk_core`` domain and applies from the next pixel that the lane
 corrects. The write completes on the bus once the lane has taken it. The
 coefficients can be written while the decoder runs, and a frame that is
 streaming then uses the old values up to that pixel and the new ones after
-it.
+it. While ``clk_core`` is stopped with ``rst_n`` high, a ``DARK``, ``GAIN``
+or ``CAL`` access waits until it runs again.
 
 Calibration table. Writes to ``CAL[A]`` go to both macros, so that both
 hold the same curve. Reads return macro 0, or macro 1 while ``CTRL.CAL_SEL``
@@ -348,7 +357,7 @@ leaves reset at its own clock edges, except the AHB slave, its registers and
 the ``hclk`` end of the bridge, which ``hresetn`` clears at once. As AMBA has
 it for the bus reset, ``hresetn`` rises just after an ``hclk`` edge, released
 by the system's reset controller; those registers then leave reset at the
-next ``hclk`` edge. Each reset must be held low for at least 80 ns, and ``clk_core`` and
+next ``hclk`` edge. Each reset must be held low for at least 110 ns, and ``clk_core`` and
 ``hclk`` must run meanwhile.
 
 .. list-table::
@@ -445,7 +454,7 @@ reset synchronizer.
    * - ``seq_start``, ``seq_first``
      - in
      - clk_core
-     - start the next strip; with ``seq_first``, strip 0 of the frame
+     - start the next strip; with ``seq_first``, strip 0 of the frame. The top's sequencer gives it only at ``p = 15``, after this lane's ``stat_strip_done`` for the strip and within 1,056 cycles of it. A misplaced start of frame ends the strip in progress, and the lane then takes only a start with ``seq_first``.
    * - ``stat_sof``, ``stat_strip_done``, ``stat_sof_err``
      - out
      - clk_core
@@ -469,4 +478,4 @@ reset synchronizer.
    * - ``res_peak_valid[1:0]``, ``res_peak0[9:0]``, ``res_peak1[9:0]``
      - out
      - clk_half
-     - lane result: the two peak positions, lower first
+     - lane result: the two peak positions, lower first; bit k marks ``res_peakk`` as found

@@ -31,7 +31,8 @@ A frame is ``16 * BLOCKS`` rows, so it always holds a whole number of
 the edge link address their ring slot by ``s mod 4`` (see below): with a
 frame length that is a multiple of four strips, strip 0 of the next frame
 lands in the slot that the current frame left four strips earlier, never
-in a slot that is still being read.
+in a slot that is still being read. A misplaced start of frame breaks that
+rule, so the lane then ends its strip (see Strip sequencing).
 
 Correction
 ----------
@@ -116,16 +117,33 @@ after that lane has already shown the start of frame F + 1. A frame that is
 accepted while the current one still has strips to start is therefore
 queued, and follows with no lost period; the counts are cleared only when a
 frame starts from idle, which drops whatever a dropped frame left in them.
+A lane that is still writing the last strip of the frame before (a dropped
+one, or one that a misplaced start of frame ended) reports it a few cycles
+after its start of frame for the new one, while strip 0 of the new frame
+takes at least 2,048 cycles. After the counts are cleared, a report that
+comes within 64 cycles of its lane's start of frame is therefore not
+counted.
 The sequencer registers the lanes' pulses and decides at ``p = 14``, so a
 strip written in the last cycles of a period starts one period later. That
 delay is fixed and costs no rate. A misplaced start of frame ends the
 active and the queued frame at once and counts as that lane's start of
-frame, so it may also open a skew window.
+frame, so it may also open a skew window. Inside an open window it counts
+as its lane's start of frame and does not restart the window.
+
+The new frame's strip 0 is written into ring slot 0 of its lane and edge
+link, which the strip in progress may still read. That lane therefore ends
+its strip at the misplaced start of frame and then ignores any strip start
+without ``seq_first``, so a start that the sequencer decided just before it
+saw the error is not taken either. The other lanes finish the strip from
+their own rings. The merge drops the rounds in which some lanes have no
+result, so the points of the strip are sent only for the columns read
+before the misplaced start of frame.
 
 ``CTRL.ENABLE`` low holds the sequencer idle and stops the decoder (see
 Bridge). A stopped lane drops the points in its window, search and divider
 stages at its next half-phase 0 edge and its result at the next half-phase
-7 edge, so a result loaded just before the stop is still read by the merge
+7 edge (the half-phase is p / 2, so these are the ``clk_half`` edges that
+end p = 1 and p = 15), so a result loaded just before the stop is still read by the merge
 for one period. It arrives at the FIFO write, which the ``clk_qtr`` copy of
 the enable gates, at most 32 cycles after the stop. The decoder therefore
 starts again no earlier than the third ``p = 15`` edge after it stopped (33
@@ -206,8 +224,10 @@ is read in slot k of each round, at the edge that ends ``p = 4 k + 3``, from
 the result that all lanes loaded at the end of the previous period. The
 path from a lane result register through the lane select into the merge
 register is a single ``clk_half`` cycle. A round is written only if all four
-results are valid and their tags agree. If some are valid and the round
-does not qualify, it is dropped and ``STATUS.TAG_ERR`` is set.
+results are valid and their tags agree. A round in which some lanes have no
+result is dropped, which happens only in a strip that a misplaced start of
+frame ended. If the tags of two valid results differ, the round is dropped
+and ``STATUS.TAG_ERR`` is set.
 
 Each merged point reads both calibration macros at its two positions, one
 macro per peak, so both are read in every ``clk_qtr`` cycle while the
@@ -552,7 +572,7 @@ timed inputs and hold no synchronizer, so all four leave reset together.
 
 ``hresetn`` resets the AHB slave and its registers asynchronously, as AMBA
 has it. ``rst_n`` is also synchronized on ``hclk``, so the bridge knows the
-state of the decoder even while ``clk_core`` is stopped, and ``hresetn`` is
+state of the decoder, and ``hresetn`` is
 synchronized on ``clk_core`` and ``clk_qtr``. All three synchronizers take
 both edges. Both ends of every handshake between ``hclk`` and the ratio
 clocks are reset by either reset, each at its own clock edges. Otherwise
@@ -568,9 +588,11 @@ domain. The hclk end marks its far side as unavailable from the assertion of
 either reset until the far side's own release has come back through a
 synchronizer, and an access in that time gets an ERROR response.
 
-The minimum reset length of 80 ns covers the slowest synchronizer. It is
-over two ``clk_qtr`` periods, so the ``clk_qtr`` copy of ``hresetn`` takes
-at least one clean sample of it, and it is four ``hclk`` and over nine
+The minimum reset length of 110 ns covers the slowest synchronizer. The
+``clk_qtr`` end of the bridge enters reset at the third ``clk_qtr`` edge
+after ``hresetn`` falls when the first stage of its synchronizer resolves
+late, up to 3 x 34.48 = 103.4 ns later, and it must do so before the
+``hclk`` end leaves reset. 110 ns also covers five ``hclk`` and twelve
 ``clk_core`` periods. Every domain is then held in reset for at least one of
 its own cycles, and its flops clear at once. ``hclk`` and ``clk_core`` must
 run during a reset.
@@ -586,13 +608,24 @@ synchronized request, which makes them qualified by that synchronizer. Read
 data comes back the same way. Status events (skew, misplaced start of
 frame, tag and FIFO overflow) cross to ``hclk`` as toggles through
 two-stage synchronizers and set their sticky bits there. ``CTRL.ENABLE``
-crosses through a two-stage synchronizer into ``clk_core``, where a register
+crosses as ``run_enable`` through a two-stage synchronizer into
+``clk_core``, where a register
 forms the decoder's enable. It falls at the next edge and rises at a
 ``p = 15`` edge, no earlier than the third after it last fell (see Strip
 sequencing). ``clk_qtr`` takes that register at its next edge, a crossing
 between synchronous clocks with a single-cycle check, so both sides stop and
-start in a fixed order. ``FRAME``, ``PEAK_MIN`` and ``INDEX`` are copied
-when the enable rises, so they are qualified by the synchronizer. A
+start in a fixed order. ``FRAME``, ``PEAK_MIN`` and ``INDEX`` are taken at
+the ``CTRL`` write that sets ``ENABLE``, into ``hclk`` run copies that the
+decoder copies when its enable rises. ``run_enable`` is the request of a
+four-phase handshake whose answer, the decoder's synchronized enable or
+its running state, comes back through a synchronizer. The run copies load
+only while both are low, with ``run_enable`` rising at the same edge, so
+the decoder's copy is qualified by the synchronizer and never meets a
+change. If ``ENABLE`` is set again while the answer to the last run is
+still high, the settings wait in a staging copy, ``run_enable`` falls once
+the answer is high and rises with the staged settings once it is low. In
+the same way ``run_enable`` falls after a clear only once the answer to
+its rise is back. A
 calibration access is served only while the ``clk_qtr`` copy is low.
 
 Floorplan

@@ -117,9 +117,12 @@ Reset tests
 
 The customer's requirements (Nisava-HSD requirements, Hand-off) ask for
 five reset cases. The resets are ``rst_n`` and ``hresetn``, and each must
-be held low for at least 80 ns (:doc:`interface`, Resets). The twelve runs
-above cover some of the cases, and five more runs in ``tb/hsd_tb.sv`` cover
-the rest:
+be held low for at least 110 ns (:doc:`interface`, Resets). ``tb/hsd_tb.sv``
+is locked at release 1.1 and pulses its resets for that release's 80 ns, so
+``scripts/gen_reset_bench.sh`` writes ``tb/hsd_reset_tb.sv``, the same
+bench with 110 ns pulses. Its runs ``reset_core``, ``reset_ahb``,
+``reset_both`` and ``bridge_reset`` repeat those of the table above at the
+minimum, and five more runs cover the rest:
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +131,7 @@ the rest:
    * - run
      - stimulus
    * - ``test=reset_minimum``
-     - 24 resets of 80 ns in mid-frame, with taps streaming through the
+     - 24 resets of 110 ns in mid-frame, with taps streaming through the
        fall and results leaving the FIFO. ``rst_n`` alone falls once in each
        of the 16 superpixel phases, and ``hresetn`` alone, both together,
        and both staggered by 40 ns each way follow twice each. The fall
@@ -154,19 +157,19 @@ the rest:
        start of frame must not set ``SOF_ERR``. A frame on the reset
        coefficients ends the run.
    * - ``test=random_core_first,verilator+rand+reset+2,verilator+seed+21``
-     - From a random start, ``rst_n`` alone for 80 ns with the decoder's
-       ports watched, then ``hresetn`` alone for 80 ns, register reset
+     - From a random start, ``rst_n`` alone for 110 ns with the decoder's
+       ports watched, then ``hresetn`` alone for 110 ns, register reset
        values, and a frame on the coefficients that ``rst_n`` left
    * - ``test=random_ahb_first,verilator+rand+reset+2,verilator+seed+22``
      - The same with ``hresetn`` first, a ``FRAME`` write in the first cycle
        after it (kept through the later ``rst_n``), and a refused ``DARK``
        write in the first cycle after ``rst_n``
    * - ``test=random_both,verilator+rand+reset+2,verilator+seed+23``
-     - From a random start, both resets together for 80 ns
+     - From a random start, both resets together for 110 ns
 
 A random-start run fails when a bench variable left without an initial
 value reads as zero, so it cannot pass from a start that was not
-randomized. The five runs take about 4 s together. They are not in
+randomized. The nine runs take about 9 s together. They are not in
 ``design.json``, which already holds the twelve runs that ``signoff``
 allows, so they run only once ``signoff/hsd.toml`` names them in an
 ``[[extra_bench]]`` table. ``signoff`` then counts them for coverage and
@@ -204,7 +207,9 @@ mutants but not for ``bench`` or ``gatesim``.
        cycle)
      - pass
 
-Each of the five runs printed ``BENCH PASS`` as its last line, both from
+On the RTL of the frame-fault repair, all nine runs at 110 ns printed
+``BENCH PASS`` under ``signoff``'s coverage check, which passed with them.
+At release 1.1's 80 ns, each of the five runs printed ``BENCH PASS`` as its last line, both from
 the built bench and under ``signoff``'s coverage check with the
 ``[[extra_bench]]`` table added to a copy of the configuration. The twelve
 runs of ``design.json`` also pass on the changed bench. The older runs
@@ -231,9 +236,9 @@ from an ``initial`` block does not. The pins are now driven by
 edge-triggered copies of the two variables, and every run passes with
 them.
 
-The runs were checked to fail on faulty designs. Each fault below was put
-into a copy of the RTL outside the repository, and all seventeen runs
-were repeated on it:
+The runs were checked to fail on faulty designs at 80 ns. Each fault below
+was put into a copy of the RTL outside the repository, and all seventeen
+runs were repeated on it:
 
 .. list-table::
    :header-rows: 1
@@ -257,23 +262,8 @@ were repeated on it:
    * - ``out_valid`` without reset (``tests/faults/out_valid_no_reset.patch``)
      - ``test=reset_minimum``, ``test=reset_transfer``, ``test=reset_core``,
        ``test=reset_both``
-   * - ``clk_qtr`` copy of ``hresetn`` one ``clk_qtr`` edge late
-     - ``test=reset_transfer`` only, with the new reset pins
 
-Minimum length and a late synchronizer. The last fault is the design as
-:doc:`interface` allows it to behave when the first stage of the
-``clk_qtr`` copy of ``hresetn`` resolves late, so that the ``clk_qtr`` end
-enters reset at its third edge. That edge can come 3 x 34.48 = 103.4 ns
-after ``hresetn`` falls, later than the end of an 80 ns pulse, and the
-``hclk`` end has then already left reset. A ``FIFO_OVF`` toggle that is
-high at that moment is taken as a new event, and ``test=reset_transfer``
-reads ``STATUS`` as ``0x008`` after ``hresetn``. The frozen RTL passes in
-simulation only because a simulated synchronizer always resolves at once.
-The 80 ns minimum therefore covers two ``clk_qtr`` periods but not the
-third edge. The case is listed as a known weakness in
-:doc:`design_review`.
-
-Not run: the five runs on the netlists (``gatesim`` does not take an extra
+Not run: the nine runs on the netlists (``gatesim`` does not take an extra
 bench), the lane's own configuration ``signoff/hsd_lane.toml``, which
 would need the same ``[[extra_bench]]`` table, and any Icarus run of this
 bench. No simulation here models a synchronizer that resolves late, except

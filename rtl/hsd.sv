@@ -55,6 +55,9 @@ module hsd (
   logic            link_hclk_rst_n;
 
   logic            ctrl_enable;
+
+  logic            enable_set;
+  logic            enable_clear;
   logic            cal_select;
   logic [6:0]      frame_blocks;
   logic [15:0]     index;
@@ -161,6 +164,8 @@ module hsd (
     .hresp(hresp),
     .irq(irq),
     .ctrl_enable(ctrl_enable),
+    .enable_set(enable_set),
+    .enable_clear(enable_clear),
     .cal_select(cal_select),
     .frame_blocks(frame_blocks),
     .index(index),
@@ -188,6 +193,8 @@ module hsd (
     .link_qtr_rst_n(link_qtr_rst_n),
     .scan_enable(scan_enable),
     .ctrl_enable(ctrl_enable),
+    .enable_set(enable_set),
+    .enable_clear(enable_clear),
     .cal_select(cal_select),
     .frame_blocks(frame_blocks),
     .index(index),

@@ -23,6 +23,8 @@ module hsd_ahb (
   output logic        irq,
 
   output logic        ctrl_enable,
+  output logic        enable_set,
+  output logic        enable_clear,
   output logic        cal_select,
   output logic [6:0]  frame_blocks,
   output logic [15:0] index,
@@ -194,6 +196,9 @@ module hsd_ahb (
   );
 
   // CTRL
+  assign enable_set = ctrl_write & hwdata[0] & ~ctrl_enable;
+  assign enable_clear = ctrl_write & ~hwdata[0];
+
   always_ff @(posedge ctrl_clk or negedge link_hclk_rst_n) begin
     if (!link_hclk_rst_n) begin
       ctrl_enable <= 1'b0;

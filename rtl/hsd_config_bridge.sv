@@ -2,9 +2,10 @@
 // Coefficient writes reach clk_core and calibration accesses reach clk_qtr
 // through four-phase request and acknowledge handshakes, with the address
 // and data held in hclk registers while the request is high. Status events
-// return as toggles. ENABLE crosses into clk_core as a level that also takes
-// the frame settings into the decoder on its rising edge, and clk_qtr
-// follows the clk_core copy. Every hold register sits behind a clock gate
+// return as toggles. ENABLE crosses into clk_core as a level, run_enable,
+// under a four-phase handshake, and its rising edge takes the frame settings
+// into the decoder from run copies that change only while the handshake is
+// idle. clk_qtr follows the clk_core copy. Every hold register sits behind a clock gate
 // that opens only for its own load.
 module hsd_config_bridge (
   input  logic             hclk,
@@ -19,6 +20,8 @@ module hsd_config_bridge (
   input  logic             scan_enable,
 
   input  logic             ctrl_enable,
+  input  logic             enable_set,
+  input  logic             enable_clear,
   input  logic             cal_select,
   input  logic [6:0]       frame_blocks,
   input  logic [15:0]      index,
@@ -72,6 +75,22 @@ module hsd_config_bridge (
   logic        core_alive_seen;
   logic        qtr_alive_seen;
 
+  logic        enable_next;
+  logic        run_free;
+  logic        run_load;
+  logic        run_pending;
+  logic        run_enable;
+  logic        stage_clk;
+  logic        run_clk;
+  logic [6:0]  stage_blocks;
+  logic [15:0] stage_index;
+  logic [15:0] stage_peak_min;
+  logic [6:0]  run_blocks;
+  logic [15:0] run_index;
+  logic [15:0] run_peak_min;
+  logic        enable_ack;
+  logic        enable_ack_seen;
+
   logic        core_enable_seen;
   logic        core_enable_next;
   logic        core_start;
@@ -103,7 +122,68 @@ module hsd_config_bridge (
   logic [3:0]  event_seen;
   logic [3:0]  event_seen_last;
 
-  // hclk end
+  // hclk end: frame settings
+  // The run copies change only while run_enable is low and the decoder has
+  // answered that it sees it low, so the decoder never takes them while they
+  // change. A CTRL write that sets ENABLE loads them at once when the
+  // decoder is stopped. Otherwise the settings wait in the staging copy, and
+  // run_enable first falls once the decoder has seen it rise.
+  assign enable_next = (ctrl_enable & ~enable_clear) | enable_set;
+  assign run_free = ~run_enable & ~enable_ack_seen;
+  assign run_load = run_free & (enable_set | (run_pending & enable_next));
+
+  hsd_clock_gate u_gate_stage (
+    .clk(hclk),
+    .enable(enable_set & ~run_free),
+    .test_enable(scan_enable),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_blocks <= frame_blocks;
+    stage_index <= index;
+    stage_peak_min <= peak_min;
+  end
+
+  hsd_clock_gate u_gate_run (
+    .clk(hclk),
+    .enable(run_load),
+    .test_enable(scan_enable),
+    .gated_clk(run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    run_blocks <= enable_set ? frame_blocks : stage_blocks;
+    run_index <= enable_set ? index : stage_index;
+    run_peak_min <= enable_set ? peak_min : stage_peak_min;
+  end
+
+  always_ff @(posedge hclk or negedge link_hclk_rst_n) begin
+    if (!link_hclk_rst_n) begin
+      run_enable <= 1'b0;
+      run_pending <= 1'b0;
+    end else begin
+      if (run_load) begin
+        run_enable <= 1'b1;
+      end else if (enable_ack_seen && (!enable_next || run_pending)) begin
+        run_enable <= 1'b0;
+      end
+      if (enable_set && !run_free) begin
+        run_pending <= 1'b1;
+      end else if (run_load || !enable_next) begin
+        run_pending <= 1'b0;
+      end
+    end
+  end
+
+  hsd_sync u_sync_enable_ack (
+    .clk(hclk),
+    .rst_n(link_hclk_rst_n),
+    .d(enable_ack),
+    .q(enable_ack_seen)
+  );
+
+  // hclk end: access handshakes
   assign coef_start = coef_request & ~coef_req & ~coef_ack_seen;
   assign cal_start = cal_request & ~cal_req & ~cal_ack_seen;
 
@@ -211,9 +291,19 @@ module hsd_config_bridge (
   hsd_sync u_sync_core_enable (
     .clk(clk_core),
     .rst_n(rst_core_n),
-    .d(ctrl_enable),
+    .d(run_enable),
     .q(core_enable_seen)
   );
+
+  // The answer stays high while the decoder runs, which covers the clk_qtr
+  // copy of INDEX one clk_qtr edge after the start.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      enable_ack <= 1'b0;
+    end else begin
+      enable_ack <= core_enable_seen | core_enable;
+    end
+  end
 
   // Start the decoder only at the third p = 15 edge after it stopped. A lane
   // result loaded just before the stop reaches the FIFO gate up to 32 cycles
@@ -248,8 +338,8 @@ module hsd_config_bridge (
       core_blocks <= 7'd96;
       core_peak_min <= 16'd0;
     end else begin
-      core_blocks <= frame_blocks;
-      core_peak_min <= peak_min;
+      core_blocks <= run_blocks;
+      core_peak_min <= run_peak_min;
     end
   end
 
@@ -337,7 +427,7 @@ module hsd_config_bridge (
     if (!rst_qtr_n) begin
       qtr_index <= 16'h1000;
     end else begin
-      qtr_index <= index;
+      qtr_index <= run_index;
     end
   end
 

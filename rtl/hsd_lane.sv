@@ -206,6 +206,7 @@ module hsd_lane #(
     .test_mode,
     .enable,
     .flush,
+    .sof_err(stat_sof_err),
     .seq_start,
     .seq_first,
     .load,

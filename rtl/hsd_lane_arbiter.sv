@@ -9,6 +9,7 @@ module hsd_lane_arbiter (
   input  logic        test_mode,
   input  logic        enable,
   input  logic        flush,
+  input  logic        sof_err,
 
   input  logic        seq_start,
   input  logic        seq_first,
@@ -37,6 +38,7 @@ module hsd_lane_arbiter (
   logic [3:0] phase;
   logic [6:0] column;
   logic [1:0] upper_slot;
+  logic       cut;
 
   logic       pending;
   logic       write_issue;
@@ -61,6 +63,10 @@ module hsd_lane_arbiter (
   assign phase_pair = phase[3:1];
 
   // Strip sequencing, one lane column per period
+  // A misplaced start of frame ends the strip in progress, because the new
+  // frame's strip 0 goes into ring slot 0, which that strip may still read.
+  // Until the next frame's strip 0, a start of the dropped frame's next strip
+  // that was already on its way is ignored.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       strip_active <= 1'b0;
@@ -68,10 +74,15 @@ module hsd_lane_arbiter (
       strip_slot <= 2'd0;
       column <= 7'd0;
       column_zero <= 1'b0;
+      cut <= 1'b0;
     end else if (!enable) begin
       strip_active <= 1'b0;
+    end else if (sof_err) begin
+      strip_active <= 1'b0;
+      cut <= 1'b1;
     end else if (phase == 4'd15) begin
-      if (seq_start) begin
+      if (seq_start && (seq_first || !cut)) begin
+        cut <= 1'b0;
         strip_active <= 1'b1;
         strip_first <= seq_first;
         strip_slot <= seq_first ? 2'd0 : strip_slot + 2'd1;

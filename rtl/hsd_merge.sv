@@ -25,6 +25,7 @@ module hsd_merge (
 
   logic [1:0] slot;
   logic       qualifies;
+  logic       tags_differ;
   logic       round_valid;
 
   // Lane slot
@@ -40,6 +41,17 @@ module hsd_merge (
   // Round check
   assign qualifies = (&res_valid) & (res_tag[1] == res_tag[0]) & (res_tag[2] == res_tag[0]) & (res_tag[3] == res_tag[0]);
 
+  // A lane ends its strip at its own misplaced start of frame while the
+  // others finish theirs, so rounds with some lanes missing are dropped
+  // without an error. Only lanes with results are compared.
+  always_comb begin
+    tags_differ = 1'b0;
+    for (int i = 0; i < 4; i++)
+      for (int j = i + 1; j < 4; j++)
+        if (res_valid[i] && res_valid[j] && res_tag[i] != res_tag[j])
+          tags_differ = 1'b1;
+  end
+
   always_ff @(posedge clk_qtr or negedge rst_qtr_n) begin
     if (!rst_qtr_n) begin
       round_valid <= 1'b0;
@@ -48,7 +60,7 @@ module hsd_merge (
       if (slot == 2'd0) begin
         round_valid <= qualifies;
       end
-      tag_event <= enable & (slot == 2'd0) & (|res_valid) & ~qualifies;
+      tag_event <= enable & (slot == 2'd0) & tags_differ;
     end
   end
 

@@ -23,6 +23,7 @@ module hsd_sequencer (
 );
 
   localparam logic [10:0] SkewLimit = 11'd1024;
+  localparam logic [5:0]  StaleLimit = 6'd63;
 
   logic [3:0]      sof_seen;
   logic [3:0]      strip_done_seen;
@@ -46,6 +47,10 @@ module hsd_sequencer (
   logic            launch;
   logic            load;
   logic            sof_err_any;
+  logic [3:0]      lane_start;
+  logic [3:0][5:0] lane_age;
+  logic [3:0]      lane_young;
+  logic [3:0]      stale;
 
   // Lane status inputs
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -140,14 +145,37 @@ module hsd_sequencer (
   end
 
   // Strips written and not yet started
+  // A lane reports the last strip of its previous frame a few cycles after
+  // its next start of frame, and strip 0 of the new frame at least 2,048
+  // cycles after it. Once the counts have been cleared for a new frame, a
+  // report within 64 cycles of the lane's start of frame is therefore stale
+  // and is not counted.
+  assign lane_start = sof_seen | sof_err_seen;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_ready
+    assign lane_young[lane] = lane_start[lane] | (lane_age[lane] != StaleLimit);
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        lane_age[lane] <= StaleLimit;
+        stale[lane] <= 1'b0;
+      end else begin
+        if (lane_start[lane]) begin
+          lane_age[lane] <= 6'd0;
+        end else if (lane_age[lane] != StaleLimit) begin
+          lane_age[lane] <= lane_age[lane] + 6'd1;
+        end
+        stale[lane] <= launch ? lane_young[lane] : stale[lane] & lane_young[lane];
+      end
+    end
+
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         strips_ready[lane] <= 3'd0;
       end else if (!active || launch) begin
         strips_ready[lane] <= 3'd0;
       end else begin
-        strips_ready[lane] <= strips_ready[lane] + {2'b00, strip_done_seen[lane]} - {2'b00, start};
+        strips_ready[lane] <= strips_ready[lane] + {2'b00, strip_done_seen[lane] & ~stale[lane]} - {2'b00, start};
       end
     end
   end

@@ -57,8 +57,8 @@ reason = "each reset enters every domain through a two-stage synchronizer (hsd_s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.ctrl_enable", "u_bridge.coef_req", "u_bridge.coef_ack", "u_bridge.cal_req", "u_bridge.cal_ack", "u_bridge.core_alive", "u_bridge.qtr_alive", "u_bridge.skew_toggle", "u_bridge.sof_toggle", "u_bridge.tag_toggle", "u_bridge.overflow_toggle"]
-reason = "ENABLE level, four-phase request and acknowledge, far-side alive flags and status toggles, each through hsd_sync"
+from = ["u_bridge.run_enable", "u_bridge.enable_ack", "u_bridge.coef_req", "u_bridge.coef_ack", "u_bridge.cal_req", "u_bridge.cal_ack", "u_bridge.core_alive", "u_bridge.qtr_alive", "u_bridge.skew_toggle", "u_bridge.sof_toggle", "u_bridge.tag_toggle", "u_bridge.overflow_toggle"]
+reason = "enable and its answer, four-phase requests and acknowledges, far-side alive flags and status toggles, each through hsd_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -67,20 +67,22 @@ reason = "held while the request (or, for read data, the acknowledge) is high, a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.index", "u_ahb.peak_min", "u_ahb.frame_blocks"]
-reason = "frame settings written while the decoder is stopped, taken on the rising edge of the synchronized ENABLE"
+from = ["u_bridge.run_index", "u_bridge.run_peak_min", "u_bridge.run_blocks"]
+reason = "run copies of the frame settings, loaded only while run_enable is low and its synchronized answer shows the decoder stopped, and taken by the decoder at its first start after run_enable rises through its synchronizer"
 
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
 reason = "held for a whole test, low in functional mode"
 
-# Reset runs beyond the bench's twelve (doc/verification.rst, Reset tests): minimum lengths with a first-cycle access,
-# every cycle of each transfer between clocks, and three random start states
+# Reset runs at the 110 ns minimum (doc/verification.rst, Reset tests), from the copy of the bench that
+# scripts/gen_reset_bench.sh writes: each reset alone and together, the bus sweep, minimum lengths with a first-cycle
+# access, every cycle of each transfer between clocks, and three random start states
 [[extra_bench]]
-top = "hsd_tb"
-files = ["tb/hsd_tb.sv"]
-plusargs = ["+test=reset_minimum", "+test=reset_transfer",
+top = "hsd_reset_tb"
+files = ["tb/hsd_reset_tb.sv"]
+plusargs = ["+test=reset_core", "+test=reset_ahb", "+test=reset_both", "+test=bridge_reset",
+  "+test=reset_minimum", "+test=reset_transfer",
   "+test=random_core_first +verilator+rand+reset+2 +verilator+seed+21",
   "+test=random_ahb_first +verilator+rand+reset+2 +verilator+seed+22",
   "+test=random_both +verilator+rand+reset+2 +verilator+seed+23"]
