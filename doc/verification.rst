@@ -462,6 +462,98 @@ The three faults were made on a copy of the RTL, each in the one lane that
 and ``signoff/hsd_lane.toml`` name the bench in an ``[[extra_bench]]``
 table, so that coverage and mutants count both runs at both levels.
 
+Frame fault tests
+-----------------
+
+Three faults of the frame handling were found at the ports of ``hsd`` after
+the layout of release 1.2 had been built, and none of the benches above
+reached them. A misplaced start of frame let the new frame's strip 0
+overwrite ring slot 0 while the strip in progress still read it. After a
+dropped or cut frame, a lane's report of the old frame's last strip was
+counted for the next one, so strips started before every lane had written
+them. The frame settings were copied from the AHB registers up to 48
+``clk_core`` cycles after the ``CTRL`` write, so a write just after it
+changed the run. The frame testbench ``tb/hsd_frame_tb.sv`` (top
+``hsd_frame_tb``) was written from :doc:`interface` and the fault reports,
+drives only the ports of ``hsd``, and reads the scene that
+``model/gen_frame_scene.py`` writes (``tests/cases/frame_scene_*.hex``,
+random pixels, so that a wrong row shows in almost every point). A frame
+that is cut may stop early, but every word it sends must be the model's
+word at that place, and the number it sends must lie within six lane
+columns of the read position at the misplaced start of frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - run
+     - stimulus
+     - checks beyond the result words
+   * - ``test=ring_sof``
+     - ``BLOCKS = 1``, a second start of frame on one tap at row 9, column
+       64 + x (x = 0, 40, 150, 230, 299, on taps 0 to 3), then two whole
+       frames
+     - ``STATUS`` reads exactly ``SOF_ERR`` and ``SKEW_ERR``, so
+       ``TAG_ERR`` stays clear
+   * - ``test=stale_strips``
+     - frame A without tap 2's start of frame and short by d pixels, then B
+       and C back to back with tap 2 d cycles early (d = 40, 300, 700 and
+       1,000, ``BLOCKS`` 1 and 2), and the cut variant: one tap 1,000
+       cycles late, F1 and F2 back to back, a misplaced start of frame on
+       tap 0 300 to 700 pixels into F2
+     - B, C and F2 whole, ``STATUS`` exactly ``SKEW_ERR`` or ``SOF_ERR``
+   * - ``test=settings_enable``
+     - 16 rounds of ``CTRL``, ``INDEX``, ``FRAME`` and ``PEAK_MIN`` written
+       with no idle cycle, from a stopped decoder and with ``ENABLE``
+       cleared and set again at once, with the ``CTRL`` write stepped over
+       the ``clk_core`` cycle, then four orders of settings and ``CTRL``
+       writes
+     - every word against the settings that stood at the ``CTRL`` write,
+       settings read back as last written
+
+``tb/hsd_lane_frame_tb.sv`` runs ``ring_sof`` at the ports of lane 0 alone,
+with a divider and a sequencer of its own in the bench, at ``INTERPOLATORS``
+2, 3 and 4. ``scripts/frame_check.sh`` builds both benches with Verilator
+and runs the six runs (about a minute, most of it in the builds), on the
+RTL given. ``signoff/hsd.toml`` and ``signoff/hsd_lane.toml`` name the
+benches in ``[[extra_bench]]`` tables, and four ``[[fault]]`` tables plant
+the faults of ``tests/faults/`` for ``signoff``'s ``faults`` check. CI runs
+the script on the RTL and with ``ring_sof_kept.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - design
+     - result
+   * - the RTL before the repair (``ca2f30b``)
+     - every run fails: ``ring_sof`` 6 of 6 scenarios (frame 0, tap 0,
+       x = 0, point 704 sent as ``60f5117ec09c3032`` for
+       ``60ed427ec09c3ddc``), ``stale_strips`` 14 of 14, ``settings_enable``
+       17 of 20, the lane runs 4 of 4 each
+   * - the RTL of the repair (``cc61a13``)
+     - every run passes, 186,684 words and 4,779 lane points compared per
+       ``INTERPOLATORS``
+   * - ``ring_sof_kept.patch`` (the lane keeps its strip)
+     - ``ring_sof``, the three lane runs, and ``stale_strips`` through the
+       cut length
+   * - ``tag_partial_round.patch`` (``TAG_ERR`` for a partial round)
+     - ``ring_sof`` and ``stale_strips``, through ``STATUS``
+   * - ``stale_strip_counted.patch``
+     - ``stale_strips``, 13 of 14 scenarios
+   * - ``settings_unheld.patch`` (settings copied from the AHB registers)
+     - ``settings_enable``
+
+Limits. With the late tap 3 and a misplaced start of frame 700 pixels into
+F2, lane 3 writes row 3 before it is read, so a wrong count changes no
+word, and that scenario fails before the repair only through the cut
+length; the runs with taps 1 and 2 late show it through the edge link.
+Three orders in ``settings_enable`` pass on the old RTL as well, since
+they guard the right behaviour rather than the fault. Simulated
+synchronizers resolve at once, so a capture of half old and half new
+settings is not exercised, and the runs hold resets for 150 ns. The lane
+bench tests lane 0, which has no west neighbour.
+
 Own checks
 ----------
 
@@ -488,6 +580,10 @@ Own checks
      - ``DARK`` writes that load every dark of the lane, an ``INDEX`` write
        that also loads ``PEAK_MIN``, an edge ring word written into its
        whole slot
+   * - ``scripts/frame_check.sh``
+     - frame testbenches ``tb/hsd_frame_tb.sv`` and
+       ``tb/hsd_lane_frame_tb.sv`` (see Frame fault tests), on the RTL
+     - the RTL before the repair, and the four patches named there
    * - ``scripts/xprop_check.sh``
      - four-state Icarus run: no control output (``out_valid``,
        ``hreadyout``, ``hresp``, ``irq``, ``out_clk``) is X or Z after reset,

@@ -52,6 +52,8 @@ step registers scripts/registers_check.sh -j 3 -w "$out/registers"
 step registers_catches_shared_gate bash -c "! scripts/registers_check.sh -j 3 -w $out/registers_fault -p tests/faults/dark_shared_gate.patch > $out/registers_fault.txt 2>&1 && grep '^REGISTERS FAIL' $out/registers_fault.txt"
 step reset_bench_current bash -c "scripts/gen_reset_bench.sh $out/hsd_reset_tb.sv && cmp $out/hsd_reset_tb.sv tb/hsd_reset_tb.sv"
 step reset_bench_catches_stale bash -c "sed 's/110\.0;/80.0;/' tb/hsd_reset_tb.sv > $out/stale_reset_tb.sv && ! cmp -s $out/hsd_reset_tb.sv $out/stale_reset_tb.sv"
+step frame scripts/frame_check.sh -j 3 -w "$out/frame"
+step frame_catches_ring_sof bash -c "! scripts/frame_check.sh -j 3 -w $out/frame_fault -p tests/faults/ring_sof_kept.patch > $out/frame_fault.txt 2>&1 && grep '^FRAME FAIL' $out/frame_fault.txt"
 step xprop scripts/xprop_check.sh -w "$out/xprop"
 step xprop_catches_unreset bash -c "! scripts/xprop_check.sh -w $out/xprop_fault -p tests/faults/out_valid_no_reset.patch > $out/xprop_fault.txt 2>&1 && grep '^XPROP FAIL' $out/xprop_fault.txt"
 

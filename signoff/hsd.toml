@@ -111,3 +111,26 @@ plusargs = ["+test=edge_ring", "+test=capture_tags"]
 [[fault]]
 patch = "tests/faults/dark_shared_gate.patch"
 fails = "bench"
+
+# Frame faults (doc/verification.rst, Frame fault tests): a misplaced start of frame during a strip, stale strip
+# reports after a dropped or cut frame, and frame settings written around the CTRL write that sets ENABLE
+[[extra_bench]]
+top = "hsd_frame_tb"
+files = ["tb/hsd_frame_tb.sv"]
+plusargs = ["+test=ring_sof", "+test=stale_strips", "+test=settings_enable"]
+
+[[fault]]
+patch = "tests/faults/ring_sof_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tag_partial_round.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stale_strip_counted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/settings_unheld.patch"
+fails = "bench"

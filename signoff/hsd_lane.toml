@@ -115,3 +115,21 @@ files = ["rtl/hsd_ahb.sv", "rtl/hsd_calib.sv", "rtl/hsd_clock_gate.sv", "rtl/hsd
   "rtl/hsd_merge.sv", "rtl/hsd_out.sv", "rtl/hsd_out_fifo.sv", "rtl/hsd_sequencer.sv", "rtl/hsd_sram_1024x32.sv",
   "rtl/hsd_thickness.sv", "rtl/hsd.sv", "tb/hsd_seam_tb.sv"]
 plusargs = ["+test=edge_ring", "+test=capture_tags"]
+
+# The frame fault runs of the top, with the lane's mutants in all four lanes, and the lane's own run of a misplaced
+# start of frame at its ports
+[[extra_bench]]
+top = "hsd_frame_tb"
+files = ["rtl/hsd_ahb.sv", "rtl/hsd_calib.sv", "rtl/hsd_clock_gate.sv", "rtl/hsd_clocks.sv", "rtl/hsd_config_bridge.sv",
+  "rtl/hsd_merge.sv", "rtl/hsd_out.sv", "rtl/hsd_out_fifo.sv", "rtl/hsd_sequencer.sv", "rtl/hsd_sram_1024x32.sv",
+  "rtl/hsd_thickness.sv", "rtl/hsd.sv", "tb/hsd_frame_tb.sv"]
+plusargs = ["+test=ring_sof", "+test=stale_strips", "+test=settings_enable"]
+
+[[extra_bench]]
+top = "hsd_lane_frame_tb"
+files = ["tb/hsd_lane_frame_tb.sv"]
+plusargs = ["+test=ring_sof"]
+
+[[fault]]
+patch = "tests/faults/ring_sof_kept.patch"
+fails = "bench"
