@@ -98,7 +98,7 @@ for entry in "${benches[@]}"; do
     echo "bench $name did not build"
   fi
   if [ "$top" = hsd_frame_tb ]; then
-    tests=(ring_sof stale_strips settings_enable)
+    tests=(ring_sof stale_strips settings_enable enable_clear)
   else
     tests=(ring_sof)
   fi

@@ -117,7 +117,7 @@ fails = "bench"
 [[extra_bench]]
 top = "hsd_frame_tb"
 files = ["tb/hsd_frame_tb.sv"]
-plusargs = ["+test=ring_sof", "+test=stale_strips", "+test=settings_enable"]
+plusargs = ["+test=ring_sof", "+test=stale_strips", "+test=settings_enable", "+test=enable_clear"]
 
 [[fault]]
 patch = "tests/faults/ring_sof_kept.patch"
@@ -133,4 +133,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/settings_unheld.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/enable_answer_late.patch"
 fails = "bench"

@@ -456,6 +456,14 @@ module hsd_frame_tb;
     burst_data.push_back(data);
   endtask
 
+  // An idle bus cycle in place of a write
+  task automatic burst_idle(int cycles);
+    repeat (cycles) begin
+      burst_address.push_back(-1);
+      burst_data.push_back('0);
+    end
+  endtask
+
   task automatic burst_run();
     int count;
     int waits;
@@ -463,7 +471,7 @@ module hsd_frame_tb;
     burst_end.delete();
     @(negedge hclk);
     for (int i = 0; i <= count; i++) begin
-      if (i < count) begin
+      if (i < count && burst_address[i] >= 0) begin
         hsel = 1'b1;
         htrans = 2'b10;
         haddr = 13'(burst_address[i]);
@@ -480,7 +488,7 @@ module hsd_frame_tb;
         @(negedge hclk);
       end
       @(negedge hclk);
-      if (i > 0) begin
+      if (i > 0 && burst_address[i - 1] >= 0) begin
         burst_end.push_back($realtime - 10.0);
         if (waits > 0)
           fail($sformatf("write to %03h took %0d wait states", burst_address[i - 1], waits));
@@ -805,6 +813,67 @@ module hsd_frame_tb;
     check_settings(BEFORE_D, "settings just before CTRL");
   endtask
 
+  // ENABLE cleared, then set and cleared again before the decoder may start. The set comes at most 5 hclk cycles
+  // after the clear, so even a second clear passed on four clk_core and four hclk cycles after the set lands well
+  // before the third p = 15 edge after the stop. A decoder that runs a few cycles takes two starts of frame of the
+  // train, 4 cycles apart, and sets SOF_ERR.
+  localparam int SOF_TRAIN_CYCLES = 116;
+
+  task automatic sof_train(int tap, longint start);
+    tap_add(tap, start, entry_unit(RING_0) * UNIT_CYCLES, 4, 1'b1);
+    for (int run = 1; run < SOF_TRAIN_CYCLES / 4; run++)
+      tap_add(tap, 0, entry_unit(RING_0) * UNIT_CYCLES + 4 * run, 4, 1'b1);
+  endtask
+
+  task automatic enable_clear_round(int round);
+    string name;
+    int set_gap;
+    int clear_gap;
+    int tap;
+    set_gap = 2 + (round / 2) % 4;
+    clear_gap = 1 + round % 2;
+    tap = round % 4;
+    name = $sformatf("enable clear round %0d, set %0d and clear %0d hclk cycles later, tap %0d", round, set_gap,
+                     clear_gap, tap);
+
+    bus_write(ADDRESS_CTRL, 32'h1);
+    wait_cycles(100);
+
+    // Phase against clk_core by a stretched hclk, against p by whole hclk cycles
+    hclk_stretch_ns = period_ns * real'((5 * round) % 16) / 16.0;
+    @(posedge hclk);
+    repeat (round % 7) @(posedge hclk);
+
+    burst_add(ADDRESS_CTRL, 32'h0);
+    burst_idle(set_gap - 1);
+    burst_add(ADDRESS_CTRL, 32'h1);
+    burst_idle(clear_gap - 1);
+    burst_add(ADDRESS_CTRL, 32'h0);
+    burst_end.delete();
+
+    // The lane still takes a pixel at the stop edge, the fourth clk_core edge after the clear at the latest, so the
+    // train is sampled from the seventh edge on
+    fork
+      burst_run();
+      begin
+        wait (burst_end.size() > 0);
+        sof_train(tap, core_count + 6);
+      end
+    join
+    $display("%0.1f ns: %s, CTRL writes end %0.1f, %0.1f and %0.1f ns", $realtime, name, burst_end[0],
+             burst_end[1], burst_end[2]);
+    finish_scenario(name, 32'h0);
+  endtask
+
+  task automatic enable_clear_test();
+    setup(RING_0, 32'hF);
+    for (int round = 0; round < 32; round++)
+      enable_clear_round(round);
+
+    bus_write(ADDRESS_CTRL, 32'h1);
+    stream_frames(RING_0, RING_1, "enabled after the short pulses");
+  endtask
+
   // Watchdog
   initial begin
     #20_000_000.0;
@@ -854,6 +923,8 @@ module hsd_frame_tb;
       cut_scenario(2, 600, 2);
     end else if (test_name == "settings_enable") begin
       settings_test();
+    end else if (test_name == "enable_clear") begin
+      enable_clear_test();
     end else begin
       fail($sformatf("no test %s", test_name));
     end

@@ -78,45 +78,89 @@ module hsd_lane_frame_tb #(
   wire  [9:0]  res_peak1;
   wire  [3:0]  scan_out;
 
-  hsd_lane #(
-    .INTERPOLATORS(INTERPOLATORS)
-  ) dut (
-    .clk_core       (clk_core),
-    .clk_half       (clk_half),
-    .rst_core_n     (rst_core_n),
-    .rst_half_n     (rst_half_n),
-    .test_mode      (1'b0),
-    .scan_enable    (1'b0),
-    .scan_in        (4'h0),
-    .scan_out       (scan_out),
-    .tap_data       (tap_data),
-    .tap_valid      (tap_valid),
-    .tap_sof        (tap_sof),
-    .cfg_enable     (cfg_enable),
-    .cfg_blocks     (cfg_blocks),
-    .cfg_peak_min   (cfg_peak_min),
-    .cfg_valid      (cfg_valid),
-    .cfg_addr       (cfg_addr),
-    .cfg_data       (cfg_data),
-    .seq_start      (seq_start),
-    .seq_first      (seq_first),
-    .stat_sof       (stat_sof),
-    .stat_strip_done(stat_strip_done),
-    .stat_sof_err   (stat_sof_err),
-    .edge_west      (1'b0),
-    .edge_in_valid  (1'b0),
-    .edge_in_addr   (4'h0),
-    .edge_in_data   (64'h0),
-    .edge_out_valid (edge_out_valid),
-    .edge_out_addr  (edge_out_addr),
-    .edge_out_data  (edge_out_data),
-    .res_valid      (res_valid),
-    .res_first      (res_first),
-    .res_tag        (res_tag),
-    .res_peak_valid (res_peak_valid),
-    .res_peak0      (res_peak0),
-    .res_peak1      (res_peak1)
-  );
+  // A lane netlist has no parameter, so the default count takes the plain instance. Verilator checks the override
+  // even in the branch that is not built, so its missing-parameter error is waived there.
+  if (INTERPOLATORS == 2) begin : g_lane
+    hsd_lane dut (
+      .clk_core       (clk_core),
+      .clk_half       (clk_half),
+      .rst_core_n     (rst_core_n),
+      .rst_half_n     (rst_half_n),
+      .test_mode      (1'b0),
+      .scan_enable    (1'b0),
+      .scan_in        (4'h0),
+      .scan_out       (scan_out),
+      .tap_data       (tap_data),
+      .tap_valid      (tap_valid),
+      .tap_sof        (tap_sof),
+      .cfg_enable     (cfg_enable),
+      .cfg_blocks     (cfg_blocks),
+      .cfg_peak_min   (cfg_peak_min),
+      .cfg_valid      (cfg_valid),
+      .cfg_addr       (cfg_addr),
+      .cfg_data       (cfg_data),
+      .seq_start      (seq_start),
+      .seq_first      (seq_first),
+      .stat_sof       (stat_sof),
+      .stat_strip_done(stat_strip_done),
+      .stat_sof_err   (stat_sof_err),
+      .edge_west      (1'b0),
+      .edge_in_valid  (1'b0),
+      .edge_in_addr   (4'h0),
+      .edge_in_data   (64'h0),
+      .edge_out_valid (edge_out_valid),
+      .edge_out_addr  (edge_out_addr),
+      .edge_out_data  (edge_out_data),
+      .res_valid      (res_valid),
+      .res_first      (res_first),
+      .res_tag        (res_tag),
+      .res_peak_valid (res_peak_valid),
+      .res_peak0      (res_peak0),
+      .res_peak1      (res_peak1)
+    );
+  end else begin : g_lane
+    /* verilator lint_off PINNOTFOUND */
+    hsd_lane #(
+      .INTERPOLATORS(INTERPOLATORS)
+    ) dut (
+      .clk_core       (clk_core),
+      .clk_half       (clk_half),
+      .rst_core_n     (rst_core_n),
+      .rst_half_n     (rst_half_n),
+      .test_mode      (1'b0),
+      .scan_enable    (1'b0),
+      .scan_in        (4'h0),
+      .scan_out       (scan_out),
+      .tap_data       (tap_data),
+      .tap_valid      (tap_valid),
+      .tap_sof        (tap_sof),
+      .cfg_enable     (cfg_enable),
+      .cfg_blocks     (cfg_blocks),
+      .cfg_peak_min   (cfg_peak_min),
+      .cfg_valid      (cfg_valid),
+      .cfg_addr       (cfg_addr),
+      .cfg_data       (cfg_data),
+      .seq_start      (seq_start),
+      .seq_first      (seq_first),
+      .stat_sof       (stat_sof),
+      .stat_strip_done(stat_strip_done),
+      .stat_sof_err   (stat_sof_err),
+      .edge_west      (1'b0),
+      .edge_in_valid  (1'b0),
+      .edge_in_addr   (4'h0),
+      .edge_in_data   (64'h0),
+      .edge_out_valid (edge_out_valid),
+      .edge_out_addr  (edge_out_addr),
+      .edge_out_data  (edge_out_data),
+      .res_valid      (res_valid),
+      .res_first      (res_first),
+      .res_tag        (res_tag),
+      .res_peak_valid (res_peak_valid),
+      .res_peak0      (res_peak0),
+      .res_peak1      (res_peak1)
+    );
+    /* verilator lint_on PINNOTFOUND */
+  end
 
   // Test data; the lane stands in for lane 0, whose column 0 takes no west neighbour
   logic [47:0] pixels [UNITS * UNIT_CYCLES];

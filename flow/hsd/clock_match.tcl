@@ -13,6 +13,35 @@ source $::env(LANE_VIEWS)/hsd_lane_latency_slow.tcl
 array set ::hsd_lane_latency [array get lane_latency]
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+
+# hclk tree without non-default rules
+# hclk has a 20 ns period and needs no double spacing. In top run 16 a level-1 hclk net ran from a buffer in the gap
+# between the calibration macros to one below them, and global route counted its rule as 99 tracks in a TopMetal1
+# column of two over the macro's edge (GRT-0116, 396 overflow). The walk follows buffers and clock gates.
+set hclk_nets [list [[$block findBTerm hclk] getNet]]
+set hclk_cleared 0
+for { set index 0 } { $index < [llength $hclk_nets] } { incr index } {
+  set net [lindex $hclk_nets $index]
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr hclk_cleared
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [$master isSequential] && ![string match sg13g2_*lgcp_* [$master getName]] } {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" && [lsearch -exact $hclk_nets [$output getNet]] < 0 } {
+        lappend hclk_nets [$output getNet]
+      }
+    }
+  }
+}
+utl::info FLW 994 "hclk tree: $hclk_cleared of [llength $hclk_nets] nets lose their non-default rule"
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
