@@ -510,13 +510,20 @@ columns of the read position at the misplaced start of frame.
        writes
      - every word against the settings that stood at the ``CTRL`` write,
        settings read back as last written
+   * - ``test=enable_clear``
+     - 32 rounds from a running decoder: ``ENABLE`` cleared, set 2 to 5
+       ``hclk`` cycles later and cleared 1 or 2 cycles after that, then
+       about 1 us of starts of frame every 4 cycles on one tap; then two
+       whole frames
+     - ``STATUS`` stays 0 and no word leaves, since the decoder must not
+       start before the third ``p = 15`` edge after the stop
 
 ``tb/hsd_lane_frame_tb.sv`` runs ``ring_sof`` at the ports of lane 0 alone,
 with a divider and a sequencer of its own in the bench, at ``INTERPOLATORS``
 2, 3 and 4. ``scripts/frame_check.sh`` builds both benches with Verilator
-and runs the six runs (about a minute, most of it in the builds), on the
+and runs the seven runs (about a minute, most of it in the builds), on the
 RTL given. ``signoff/hsd.toml`` and ``signoff/hsd_lane.toml`` name the
-benches in ``[[extra_bench]]`` tables, and four ``[[fault]]`` tables plant
+benches in ``[[extra_bench]]`` tables, and five ``[[fault]]`` tables plant
 the faults of ``tests/faults/`` for ``signoff``'s ``faults`` check. CI runs
 the script on the RTL and with ``ring_sof_kept.patch``.
 
@@ -543,13 +550,20 @@ the script on the RTL and with ``ring_sof_kept.patch``.
      - ``stale_strips``, 13 of 14 scenarios
    * - ``settings_unheld.patch`` (settings copied from the AHB registers)
      - ``settings_enable``
+   * - ``enable_answer_late.patch`` (the decoder answers a set only once it
+       has started, a mutant that survived the draw of ``signoff``)
+     - ``enable_clear``, 20 of 33 scenarios; the other six runs pass
 
 Limits. With the late tap 3 and a misplaced start of frame 700 pixels into
 F2, lane 3 writes row 3 before it is read, so a wrong count changes no
 word, and that scenario fails before the repair only through the cut
 length; the runs with taps 1 and 2 late show it through the edge link.
 Three orders in ``settings_enable`` pass on the old RTL as well, since
-they guard the right behaviour rather than the fault. Simulated
+they guard the right behaviour rather than the fault, and 12 of the 32
+rounds of ``enable_clear`` cannot tell the late answer from the right one,
+because the set comes before the answer to the clear. ``enable_clear``
+assumes the latest stop, and its margin in the rounds with the set 5
+cycles after the clear is about six ``clk_core`` cycles. Simulated
 synchronizers resolve at once, so a capture of half old and half new
 settings is not exercised, and the runs hold resets for 150 ns. The lane
 bench tests lane 0, which has no west neighbour.
