@@ -120,21 +120,31 @@ files = ["tb/hsd_frame_tb.sv"]
 plusargs = ["+test=ring_sof", "+test=stale_strips", "+test=settings_enable", "+test=enable_clear"]
 
 [[fault]]
+name = "ring_sof_kept"
 patch = "tests/faults/ring_sof_kept.patch"
-fails = "bench"
+command = "bash scripts/frame_check.sh -j 3 -w build/frame_fault"
+says = "FRAME FAIL"
 
 [[fault]]
+name = "tag_partial_round"
 patch = "tests/faults/tag_partial_round.patch"
-fails = "bench"
+command = "bash scripts/frame_check.sh -j 3 -w build/frame_fault"
+says = "FRAME FAIL"
 
 [[fault]]
+name = "stale_strip_counted"
 patch = "tests/faults/stale_strip_counted.patch"
-fails = "bench"
+command = "bash scripts/frame_check.sh -j 3 -w build/frame_fault"
+says = "FRAME FAIL"
 
 [[fault]]
+name = "settings_unheld"
 patch = "tests/faults/settings_unheld.patch"
-fails = "bench"
+command = "bash scripts/frame_check.sh -j 3 -w build/frame_fault"
+says = "FRAME FAIL"
 
 [[fault]]
+name = "enable_answer_late"
 patch = "tests/faults/enable_answer_late.patch"
-fails = "bench"
+command = "bash scripts/frame_check.sh -j 3 -w build/frame_fault"
+says = "FRAME FAIL"

@@ -131,5 +131,7 @@ files = ["tb/hsd_lane_frame_tb.sv"]
 plusargs = ["+test=ring_sof"]
 
 [[fault]]
+name = "ring_sof_kept"
 patch = "tests/faults/ring_sof_kept.patch"
-fails = "bench"
+command = "bash scripts/frame_check.sh -j 3 -w build/frame_fault"
+says = "FRAME FAIL"
