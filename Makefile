@@ -128,7 +128,7 @@ LANE_VIEW_INPUT = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_RESULTS)/6_fi
 
 $(LANE_STAMPS)/views: $(LANE_VIEW_INPUT) FORCE
 	$(call stamp,$@,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(LANE_SETUP) $(FLOW_DIR)/common/abstract.tcl \
-	  $(PROJECT_DIR)/scripts/antenna_values.py)
+	  $(FLOW_DIR)/common/eco_lib.tcl $(PROJECT_DIR)/scripts/antenna_values.py)
 
 # Antenna values go on the abstract's pins from the same database (scripts/antenna_values.py), and a pin left without
 # one stops the rule.

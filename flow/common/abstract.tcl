@@ -17,10 +17,20 @@ close $file
 load_design $stage.odb ${stage}_views.sdc
 
 # Parasitics
+# An extraction in this session is not annotated on the corner that read_liberty -corner defines (24,617 of the lane's
+# drivers were left without wires in lane run 16), so the views of earlier runs had no wire delay inside the lane. The
+# extraction is scaled for the corner, written and read back, as in the ECO stage.
 if { $stage == "6_final" } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source $::env(FLOW_DIR)/common/eco_lib.tcl
+  eco_parasitics ${stage}_views
 } else {
   estimate_parasitics -placement
+}
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if { $stage == "6_final" && (![regexp {Found (\d+) unannotated drivers} $annotation -> bare] || $bare > 2000) } {
+  utl::error FLW 995 "views of $stage: parasitics missing on the drivers: [string trim $annotation]"
 }
 set_propagated_clock [all_clocks]
 
