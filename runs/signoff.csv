@@ -18,16 +18,16 @@ hsd,wire_length_um,1.49119e+06
 hsd_lane,bench_points_per_second,2.90023e+07
 hsd_lane,bench_sustained_from_ns,400593
 hsd_lane,bench_sustained_to_ns,541824
-hsd_lane,cell_area_um2,456253
+hsd_lane,cell_area_um2,448420
 hsd_lane,core_area_um2,1.98906e+06
 hsd_lane,die_area_um2,2.01317e+06
-hsd_lane,excepted_endpoints,2060
+hsd_lane,excepted_endpoints,2056
 hsd_lane,exceptions,8
-hsd_lane,hold_slack_ns,0.055625
+hsd_lane,hold_slack_ns,0.055943
 hsd_lane,max_delays_ns,8.62
 hsd_lane,period_ns,8.62
-hsd_lane,power_mw,14.2216
-hsd_lane,setup_slack_ns,0.544351
-hsd_lane,synth_cells,18306
-hsd_lane,timed_endpoints,16728
-hsd_lane,wire_length_um,1.60984e+06
+hsd_lane,power_mw,14.1063
+hsd_lane,setup_slack_ns,0.716941
+hsd_lane,synth_cells,18283
+hsd_lane,timed_endpoints,16732
+hsd_lane,wire_length_um,1.59342e+06
