@@ -257,3 +257,38 @@ Not run: the lane draw without the seam benches, the seam benches on the
 netlists (``gatesim`` takes no extra bench) and under Icarus. The ring
 bits of lane 0 feed no result, since lane 0 uses its own stacks at column
 0.
+
+Frame fault repair: mutants
+---------------------------
+
+``signoff run signoff/hsd.toml --only coverage,mutants -j 3`` on the
+repaired RTL (``cc61a13``, with the frame testbench of ``53c1901``) passed
+its bars with two survivors::
+
+   note: survivor 20 (all): rtl/hsd_sync.sv:11: u_bridge.u_sync_core_enable.q is never reset
+   note: survivor 105 (control): rtl/hsd_config_bridge.sv:304: u_bridge.core_enable_seen stuck at 0 in 'core_enable_seen | core_enable', in the logic of u_bridge.enable_ack
+
+Survivor 105 answers a set of ``ENABLE`` only once the decoder has
+started, up to 48 ``clk_core`` cycles later, so a clear just after a set
+lets the decoder run briefly. Run ``enable_clear`` of the frame testbench
+(``f617b64``) catches it in 20 of its 33 scenarios, and the mutant is kept
+as ``tests/faults/enable_answer_late.patch``. Survivor 20 changes no port:
+the second stage of the synchronizer still clocks, so it takes the reset
+first stage one edge after ``rst_core_n`` falls, and in that edge the
+decoder's enable, its stopped count and its answer are held in reset, so
+no start can follow.
+
+The lane's draw in the whole sign-off of lane run 16
+(``runs/reports/hsd_lane_signoff_run16.txt``) passed with five survivors:
+1 (``done`` stuck at 1 in the found flag), 21 (``column_zero`` without
+reset), 106 (``column_zero`` inverted at a misplaced start of frame), 108
+(``stat_sof`` without reset) and 109 (``res_valid`` without reset). None
+changes a port of ``hsd``. ``column_zero`` matters only while a strip
+runs, and each strip start sets it. The other three can change a lane
+port: ``res_peak_valid[0]`` while ``res_valid`` is low, and ``stat_sof``
+and ``res_valid`` in the cycles around a reset, before their next load.
+The merge ignores a found flag without a valid result, the sequencer is in
+reset with the lanes, and a stale ``res_valid`` after a reset reaches the
+FIFO write only while the ``clk_qtr`` copy of the enable is high, which
+the reset clears. The lane ports' values there are not specified, so no
+test was added for them; they stay listed here.
