@@ -71,14 +71,13 @@ proc hsd_fill_gaps { names } {
     set master [[ord::get_db] findMaster $name]
     list [$master getWidth] $master }]]
 
-  # Rows by their bottom edge; every row has the same height
-  set rows {}
-  foreach row [$block getRows] {
-    dict set rows [[$row getBBox] yMin] [list $row {}]
-  }
-  set row_bottoms [lsort -integer [dict keys $rows]]
+  # Occupied spans by row bottom; every row has the same height
+  # A level with macros in its core has several row segments at one height (the top's channels and bands), so the
+  # spans are kept by height and every segment is filled from them.
+  set row_bottoms [lsort -integer -unique [lmap row [$block getRows] { [$row getBBox] yMin }]]
   set first_row [lindex $row_bottoms 0]
   set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+  set occupied [dict create]
   set boxes [lmap inst [$block getInsts] { expr { [$inst isPlaced] ? [$inst getBBox] : [continue] } }]
   foreach blockage [$block getBlockages] {
     lappend boxes [$blockage getBBox]
@@ -87,17 +86,14 @@ proc hsd_fill_gaps { names } {
     set low [expr { max(0, ([$box yMin] - $first_row) / $row_height) }]
     set high [expr { ([$box yMax] - 1 - $first_row) / $row_height }]
     for { set index $low } { $index <= $high } { incr index } {
-      set bottom [expr { $first_row + $index * $row_height }]
-      if { [dict exists $rows $bottom] } {
-        set entry [dict get $rows $bottom]
-        dict set rows $bottom [list [lindex $entry 0] [concat [lindex $entry 1] [list [list [$box xMin] [$box xMax]]]]]
-      }
+      dict lappend occupied [expr { $first_row + $index * $row_height }] [list [$box xMin] [$box xMax]]
     }
   }
 
   set count 0
-  dict for {bottom entry} $rows {
-    lassign $entry row spans
+  foreach row [$block getRows] {
+    set bottom [[$row getBBox] yMin]
+    set spans [expr { [dict exists $occupied $bottom] ? [dict get $occupied $bottom] : {} }]
     set x [[$row getBBox] xMin]
     set row_end [[$row getBBox] xMax]
     lappend spans [list $row_end $row_end]
