@@ -374,6 +374,51 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - n/a
      - :doc:`recovery`
 
+   * - lane-16
+     - hsd_lane
+     - RTL of ``cc61a13``, flow of ``433c69d``; routed again on the flow of ``f83d80a`` (fill of every row segment)
+     - GDS, views from annotated parasitics; whole sign-off ``SIGNOFF PASS``, 30 checks
+     - +0.716 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - :doc:`frame_repair`
+   * - top-16a
+     - hsd
+     - RTL of ``cc61a13``, flow of ``53c1901``
+     - global route stopped (GRT-0116), the ``hclk`` tree's rule over a macro edge
+     - n/a
+     - n/a
+     - n/a
+     - 396
+     - n/a
+     - n/a
+     - :doc:`frame_repair`
+   * - top-16b, top-16c
+     - hsd
+     - flow of ``f617b64``, then ``433c69d`` (lane views with parasitics)
+     - GDS; 16b: clock check failed (``clk_half`` spread 0.769 ns); 16c: whole sign-off failed ``drc`` (18 markers in unfilled row segments)
+     - +0.077 (16c, sign-off)
+     - 0
+     - +0.053 (16c, sign-off)
+     - 0
+     - 18
+     - n/a
+     - :doc:`frame_repair`
+   * - top-16
+     - hsd
+     - flow of ``f83d80a`` (fill of every row segment), lane-16 views
+     - GDS; whole sign-off ``SIGNOFF PASS``, 31 checks; own checks pass but utilization
+     - +0.106 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - :doc:`frame_repair`
+
 Function runs (bench, mutants) are in :doc:`function`. ``notes_flow.md``
 keeps the raw notes of the first flow runs: commands, stage times and
 memory, and the findings along the way.

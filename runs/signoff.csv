@@ -2,19 +2,19 @@ name,figure,value
 hsd,bench_points_per_second,2.90023e+07
 hsd,bench_sustained_from_ns,400593
 hsd,bench_sustained_to_ns,541824
-hsd,cell_area_um2,216614
+hsd,cell_area_um2,216616
 hsd,core_area_um2,1.02939e+07
 hsd,die_area_um2,1.03646e+07
 hsd,excepted_endpoints,1952
 hsd,exceptions,16
-hsd,hold_slack_ns,0.053331
+hsd,hold_slack_ns,0.054096
 hsd,max_delays_ns,8.62
 hsd,period_ns,8.62
-hsd,power_mw,63.6727
-hsd,setup_slack_ns,0.077332
+hsd,power_mw,63.664
+hsd,setup_slack_ns,0.10601
 hsd,synth_cells,7292
 hsd,timed_endpoints,9366
-hsd,wire_length_um,1.48365e+06
+hsd,wire_length_um,1.48374e+06
 hsd_lane,bench_points_per_second,2.90023e+07
 hsd_lane,bench_sustained_from_ns,400593
 hsd_lane,bench_sustained_to_ns,541824

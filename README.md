@@ -24,89 +24,112 @@ registers (orange) along their pin rows. Both pictures are drawn by
 `scripts/layout_picture.py` from the final databases of the runs named
 below.
 
-**Status: release 1.1, both levels signed off, every own check passes.**
-Lane run 9 and top run 10, one build from the RTL of `7597bde` and the
-flow of commit `636286d`, give `SIGNOFF PASS hsd_lane` and
-`SIGNOFF PASS hsd` in whole `signoff run`s, and `SIGNOFF PASS` in the
-release runs (`signoff run --release`) of both levels on the same
-build. The project's own checks pass on the same databases: flat timing of
-both levels' final netlists in both modes at both corners, clock insertion,
-skew and the lane clock window, utilization and channels, scan shift, the
-phase check on the final netlists and the four-state check.
-`signoff/pending` is empty. The whole of it was also rebuilt and signed
-off by one `make signoff NUM_CORES=8` from a clean clone of `636286d`,
-which passed at both levels with every own check and deliberate fault and
-reproduced the recorded figures ([runs/release.rst](runs/release.rst)).
+**Status.** Release 1.1 (`237699e`) is the last release: lane run 9 and
+top run 10 give `SIGNOFF PASS` at both levels in whole and release runs,
+with every own check, rebuilt by one `make signoff` from a clean clone
+([runs/release.rst](runs/release.rst)). `main` holds release 1.2's power
+and area recovery and, on top of it, the repair of three frame faults
+(below). The release runs of 1.2 are deferred until the faults are
+closed, so no release newer than 1.1 exists.
 
-## Release 1.2, in progress
+## Frame fault repair (lane run 16, top run 16)
+
+Three faults of the frame handling gave wrong result words with no status
+bit on the RTL of release 1.2 as laid out in runs 15
+([runs/frame_repair.rst](runs/frame_repair.rst)):
+
+- A misplaced start of frame let the new frame's strip 0 overwrite ring
+  slot 0 while the strip in progress still read it. The lane now ends
+  that strip at its own misplaced start of frame, and the merge drops
+  rounds with lanes missing.
+- After a dropped or cut frame, a lane's report of the old frame's last
+  strip counted as strip 0 of the next frame. Reports within 64 cycles of
+  the lane's start of frame are no longer counted after the counts are
+  cleared.
+- `FRAME`, `INDEX` and `PEAK_MIN` were copied from the AHB registers up to
+  48 `clk_core` cycles after the `CTRL` write. They are now taken at the
+  `CTRL` write that sets `ENABLE`, into `hclk` run copies under a
+  four-phase enable handshake.
+
+The RTL changed at `cc61a13`, and both levels were built again from an
+empty build folder. Three flow faults showed on the way and are fixed, so
+the signed-off build is on the flow of `f83d80a`: global route of the top
+stopped on a non-default rule of the `hclk` tree over a calibration
+macro's edge (the `hclk` tree now has none); the lane's views had been
+written with no wire delay inside the lane, because the views session's
+extraction was not annotated (the lane's latency and clock-to-output read
+about 0.45 ns and 0.6 ns short at the slow corner); and the gap fill left
+the top's row segments in its channels and bands empty but one per height,
+which the top's `drc` showed as 18 well and implant markers. No ECO or
+metal-change script of the earlier layout is carried over: both levels'
+ECO stages are part of the flow and ran again.
+
+The frame testbench `tb/hsd_frame_tb.sv` and the lane's
+`tb/hsd_lane_frame_tb.sv` (`scripts/frame_check.sh`, seven runs) fail on
+the RTL before the repair and pass after it, and five deliberate faults
+in `tests/faults/` are caught by them under `signoff`'s `faults` check.
+The specification now gives a minimum reset length of 110 ns, and the
+reset runs of `tb/hsd_reset_tb.sv`, which `scripts/gen_reset_bench.sh`
+writes from the locked bench, use it. The locked benches `tb/hsd_tb.sv`,
+`tb/hsd_phase_tb.sv` and `tb/hsd_xprop_tb.sv` keep release 1.1's 80 ns.
+
+Figures of lane run 16 and top run 16, one build from the RTL of
+`cc61a13` and the flow of `f83d80a` (records up to the commit that carries
+this text), from the whole sign-off runs recorded in `runs/signoff.csv` and
+the own checks on the same databases:
+
+| target | measured | source |
+|---|---|---|
+| lane sign-off | `SIGNOFF PASS hsd_lane`, 30 checks; setup +0.716 ns, hold +0.059 ns | whole `signoff run --record` |
+| top sign-off | `SIGNOFF PASS hsd`, 31 checks; setup +0.106 ns, hold +0.054 ns | whole `signoff run --record` |
+| lane power (release 1.2 goal 26.5 mW) | 14.11 mW | lane sign-off |
+| block power (release 1.2 goal 114 mW) | 63.66 mW | top sign-off |
+| placed standard cells (release 1.2 target 120,000) | 107,099: 24,145 a lane, 10,519 top | `scripts/size_report.py` |
+| flat timing | passes: setup +0.015 ns slow (tap input into lane 1), hold +0.033 ns fast, both modes | own check |
+| clock check (5.1 ns, 0.7 ns, lane window) | passes: insertion 3.448 ns, spread 0.469 ns, crossing skew -0.674 ns slow | own check |
+| scan, phase and registers on the final netlists, four-state, deliberate faults | pass | own checks |
+| lane utilization (53% +- 2) | 49.9% in the frozen outline: open, in `signoff/pending` | own check |
+| function | frame, register, seam and reset runs pass on the RTL; mutants: top one survivor, lane five, each with its reason in [runs/function.rst](runs/function.rst) | CI, sign-off |
+
+The own checks' report is
+[runs/reports/own_checks_run16.txt](runs/reports/own_checks_run16.txt).
+
+![hsd run 16](doc/images/hsd_routed_run16.png)
+
+Top run 16 (left to right: lanes 0 to 3, the calibration macros in the
+centre). Lane run 16 is
+[doc/images/hsd_lane_routed_run16.png](doc/images/hsd_lane_routed_run16.png).
+
+## Release 1.2 work on main
 
 Release 1.2 is the block's first power and area recovery, with the
-function, ports, outline and floorplan of release 1.1. Release 1.1 stays
-the last release until 1.2 passes, and builds from its commit `237699e`.
-What has landed, on `main`:
+function, ports, outline and floorplan of release 1.1:
 
 - Clock gates behind `hsd_clock_gate`, test enable `scan_enable`: 56 in a
   lane over 2,752 of its 3,643 flops (each coefficient, edge-ring word,
   window stack and bank's capture registers) and 28 in the top over 1,281
   flops (each FIFO entry, AHB register and bridge hold group), with the
-  recirculating multiplexers taken out. Lane synthesis fell from 22,386 to
-  18,310 cells. The reason is release 1.1's power report, read in
-  [runs/recovery.rst](runs/recovery.rst).
-- The locked testbench passes at both levels on the RTL, with coverage and
-  mutants (top 30 of 30 and 20 of 20). The register bench for DR13
-  (`scripts/registers_check.sh`) and the lane seam bench are new. The
-  register bench found that AHB writes to 0x300 to 0x3FC reached lanes 0
-  and 1, against `doc/interface.rst`; the decode is fixed.
-- Flow: the lane's tree from `sg13g2_buf_4`/`buf_8` instead of `buf_16`
-  everywhere, the lane outline frozen at release 1.1's, gated groups
-  balanced to their clock's ungated registers, shared tie cells (at most 8
-  pins within 32 um), decaps placed before detailed routing, antenna
-  values on the pins of the lane and hand-off abstracts, and the top's
-  hold repair at 0.05 ns with its output ports left to the ECO stage
-  ([runs/flow_cells.rst](runs/flow_cells.rst)). The lane's ECO mends hold
-  at register inputs on the extraction, in pin name order, so that a clean
-  repeat builds the same lane.
-- The top's `clk_qtr` tree: the output FIFO's entry subtrees are built
-  again after the tree (two levels of `sg13g2_buf_16` in place of the tree
-  builder's eight), the local root is matched by the midpoint of its sinks
-  and gate clock pins and matched again on the extraction of the routed
-  top, and the calibration macros hang on a register leaf
-  ([runs/recovery.rst](runs/recovery.rst), top runs 14 and 15).
+  recirculating multiplexers taken out. The reason is release 1.1's power
+  report, read in [runs/recovery.rst](runs/recovery.rst).
+- The register bench for DR13 (`scripts/registers_check.sh`) and the lane
+  seam bench. The register bench found that AHB writes to 0x300 to 0x3FC
+  reached lanes 0 and 1, against `doc/interface.rst`; the decode is fixed.
+- Flow: the lane's tree from `sg13g2_buf_4`/`buf_8`, the lane outline
+  frozen at release 1.1's, gated groups balanced to their clock's ungated
+  registers, shared tie cells (at most 8 pins within 32 um), decaps placed
+  before detailed routing, antenna values on the pins of the lane and
+  hand-off abstracts, the top's hold repair at 0.05 ns with its output
+  ports left to the ECO stage ([runs/flow_cells.rst](runs/flow_cells.rst)),
+  the lane's ECO in pin name order, and the top's `clk_qtr` tree with its
+  FIFO subtrees built again and its local root matched on the extraction
+  ([runs/recovery.rst](runs/recovery.rst)).
 - The clock check reports every gated sink against 5.1 ns, and flat timing
   the lane result to merge path (DR14).
 
-Figures of release 1.2 so far, from lane run 15 and top run 15 (flow and
-RTL of `c5fd65f`, which `main` builds unchanged; records up to the commit
-that carries this text; [runs/recovery.rst](runs/recovery.rst)). Neither
-is the release build: that is one `make signoff` from a clean checkout,
-still to come.
-
-| target | release 1.2 | measured | source |
-|---|---|---|---|
-| lane sign-off | SIGNOFF PASS | `SIGNOFF PASS hsd_lane`, 30 checks, setup +0.541 ns, hold +0.054 ns | whole `signoff run`, lane run 15 |
-| lane power | at most 26.5 mW | 14.22 mW (release 1.1: 38.07) | lane sign-off, run 15 |
-| top sign-off | SIGNOFF PASS | open: `SIGNOFF PARTIAL`, 20 checks pass in an `--only` run, `levels` and `lvs` among them (setup +0.235 ns, hold +0.027 ns); routing, drc, rtl, the bench groups and a whole run in one build with the lane's not yet done | top run 15 |
-| block power | at most 114 mW | 63.82 mW: top 6.93 mW and 4 x 14.22 mW (release 1.1: 162.5), not yet in a whole run | top `--only` run, run 15 |
-| placed cells | at most 120,000 | 109,391: 24,774 a lane, 10,295 top (release 1.1: 138,555) | `scripts/size_report.py`, runs 15 |
-| flat timing | not negative | setup +0.055 ns slow (port `tap2_data[7]` into lane 2); hold +0.144 ns slow, +0.018 ns fast, both modes | `make flat-timing`, runs 15 |
-| clock check | insertion 5.1 ns, skew 0.7 ns, lane window | passes: insertion 3.733 ns (clk_qtr), spread 0.579 ns (clk_core), crossing skew +0.666 ns slow, +0.331 ns fast | `make clock-check`, runs 15 |
-| own checks | pass | scan (both levels), phase, DR13 registers on the final netlists and four-state passed on runs 14 and 13; not yet run on runs 15 | own checks |
-| lane utilization | 53% +- 2 | 49.9% placed in the frozen outline: open, listed in `signoff/pending` | lane run 11 (same placement as 14 and 15) |
-
-Lane run 14 and top run 13 (flow of `9d62fd1`) gave SIGNOFF PASS
-`hsd_lane` in a whole run and 20 passing top checks in an `--only` run
-(63.87 mW for the block, 109,826 placed cells), but the clock check failed
-on top run 13: `clk_qtr` spread 1.173 ns and a crossing skew of -1.240 ns
-at a FIFO gate's clock pin. Top run 14 built the top's trees with buffers
-200 um apart, which shortened the FIFO subtrees but still missed the
-crossing skew (-0.984 ns) and broke the fanout and typical clock-slew
-limits in its whole sign-off; top run 15 keeps 100 um and builds the FIFO
-subtrees itself. Still to come for release 1.2: the top's whole sign-off
-in one build with the lane's, the clean `make signoff`, the release runs
-and `make handoff`. The layout of lane run 14 is
-[doc/images/hsd_lane_routed_run14.png](doc/images/hsd_lane_routed_run14.png)
-(lane run 15 differs from it only in the ECO's delay cells) and of top run 15
-[doc/images/hsd_routed_run15.png](doc/images/hsd_routed_run15.png).
+Runs 14 and 15 (flow of `c5fd65f`, RTL before the repair) had given
+`SIGNOFF PASS hsd_lane`, 20 passing top checks in an `--only` run, 63.82 mW
+for the block and 109,391 placed cells; their records are in
+[runs/recovery.rst](runs/recovery.rst).
 
 ## RTL freeze
 
@@ -115,10 +138,14 @@ layout runs and the second review of the plan called for (DR10 to DR12 in
 [doc/design_review.rst](doc/design_review.rst)). A later change to `rtl/`
 needs a reason from a report, a review or a failing test, given in its
 commit and in `runs/`. Coverage and mutants run in CI on every landing.
+Since then the RTL has changed for release 1.2's clock gates (the power
+report, [runs/recovery.rst](runs/recovery.rst)) and for the three frame
+faults (failing tests, [runs/frame_repair.rst](runs/frame_repair.rst)).
 
-## Targets and results
 
-Figures of the final build, lane run 9 and top run 10 (flow of `636286d`,
+## Targets and results of release 1.1
+
+Figures of release 1.1's final build, lane run 9 and top run 10 (flow of `636286d`,
 RTL of `7597bde`), from the whole sign-off runs recorded in
 `runs/signoff.csv` and the own checks on the same databases. The records
 are [runs/closure.rst](runs/closure.rst) and
@@ -159,7 +186,7 @@ same build.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `hsd.sv` and `hsd_lane.sv` are the two levels |
 | `model/` | bit-exact reference model and the generators of `tests/cases/` |
-| `tb/` | top-level testbench, the register and lane seam benches, the divider phase bench, the four-state check and the scan shift bench |
+| `tb/` | top-level testbench (locked) and its generated copy with 110 ns resets, the register, lane seam and frame fault benches, the divider phase bench, the four-state check and the scan shift bench |
 | `tests/cases/` | generated bench inputs and expected results; `tests/faults/` deliberate faults that the own checks must catch |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library: `common/`, and per block setup, floorplan, pins, macros, power grid, clock and ECO files |
@@ -178,7 +205,7 @@ is installed by the project.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks (design, bench, coverage, mutants) at both levels, the lane through global placement with its checks, `signoff --early` at both levels, the phase and four-state checks, each with its deliberate fault |
+| `make ci` | the test command: function checks (design, bench, coverage, mutants) at both levels, the lane through global placement with its checks, `signoff --early` at both levels, the phase, register, frame and four-state checks, each with its deliberate fault, and the generated reset bench against its generator |
 | `make lane`, `make top` | each level to GDS; the lane also writes its abstract and timing views, one corner a session |
 | `make lane-route`, `make top-route` | a level through clock tree, global and detailed route and the ECO stage (at the top also the trunk trim) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, clock insertion and skew, utilization and channels, scan shift on both final netlists, the phase check on the final netlists and the four-state check, and the deliberate faults of the final-layout checks (hours, outside CI) |
@@ -206,22 +233,27 @@ notes and [runs/handoff.rst](runs/handoff.rst) the hand-off runs.
 
 ## Open items
 
-`signoff/pending` lists release 1.2's open targets: the block's power
-goal, met at 63.82 mW in top run 15's `--only` run but not yet in a
-whole top sign-off run in one build with its lane, and the lane
-utilization, which the frozen outline and the floorplan check's 53% +- 2
-cannot both meet (49.9% placed). The clock check passes on top run 15 and
-left the list, as did the lane's power goal and the placed-cell target.
-Release 1.1's final build had no open item.
+`signoff/pending` lists one item: the lane utilization, which the frozen
+outline of release 1.2 and the floorplan check's 53% +- 2 cannot both meet
+(49.9% placed). The block's power goal passed in top run 16's whole
+sign-off and left the list. The release runs of 1.2 (`signoff run
+--release`, `make handoff`, the release record) have not been run on this
+build.
 
-- The worst crossing skew of top run 15 is +0.666 ns at the slow corner,
-  from `u_clocks.qtr_released` (clk_core) to `u_bridge.qtr_alive`
-  (clk_qtr), 0.034 ns inside the limit: the trim of `clk_qtr` on the
-  extraction moved its ungated registers with its FIFO, while the top's
-  earliest clk_core registers stay at 2.98 ns.
+- Flat setup at the slow corner is +0.015 ns, on `tap1_data[0]` into lane 1
+  through a 2 ns hold delay cell that the tree stage's hold repair put
+  behind the port with both corners loaded; the path keeps about 1.3 ns of
+  hold slack at the fast corner. Repairing hold one corner a session in the
+  tree stage, as the ECO stage already measures it, would free that margin.
+- The worst crossing skew is -0.674 ns at the slow corner, from
+  `u_bridge.core_enable` (clk_core) to the clock pin of the clk_qtr gate of
+  `qtr_index`, 0.026 ns inside the limit.
 - The trunk trim (`flow/hsd/trunk_trim.tcl`) measures and moves the lanes at
   the slow corner only, with a step of 0.148 ns taken from top run 9. The
   fast corner is judged afterwards by the ECO stage's measurement and the
-  own clock check, which read -0.045 to +0.031 ns on top run 10.
+  own clock check (-0.017 to +0.022 ns on top run 16).
 - The trim's routing steps repeat those of `flow/common/eco.tcl`, which the
   lane's stage stamps also read; sharing them would rebuild the lane.
+- The lane views of builds before run 16 were written by a session whose
+  extraction was not annotated on this machine; whether the earlier builds'
+  views had the same gap was not checked, since their logs are gone.
