@@ -29,8 +29,9 @@ top run 10 give `SIGNOFF PASS` at both levels in whole and release runs,
 with every own check, rebuilt by one `make signoff` from a clean clone
 ([runs/release.rst](runs/release.rst)). `main` holds release 1.2's power
 and area recovery and, on top of it, the repair of three frame faults
-(below). The release runs of 1.2 are deferred until the faults are
-closed, so no release newer than 1.1 exists.
+(below). Both levels of that build are signed off, but the release runs
+of 1.2 (`signoff run --release`, `make handoff` and the release record)
+have not been run, so no release newer than 1.1 exists.
 
 ## Frame fault repair (lane run 16, top run 16)
 
