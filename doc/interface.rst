@@ -281,11 +281,7 @@ edge.
 
 Enable. The decoder follows ``CTRL.ENABLE`` through a synchronizer into
 ``clk_core``. It stops at the third ``clk_core`` edge after ``ENABLE`` is
-cleared (the fourth when the synchronizer resolves late). The decoder
-answers each change through a synchronizer into ``hclk``, and a clear that
-comes before the answer to the last set is passed on only with that
-answer, up to four ``clk_core`` cycles and four ``hclk`` cycles after the
-set. The output
+cleared (the fourth when the synchronizer resolves late). The output
 FIFO takes no point after the next ``clk_qtr`` edge. Points that have not
 reached the FIFO by then are dropped, and the words in it are sent. The
 decoder starts at the first edge that ends ``p = 15`` once it sees
@@ -454,7 +450,7 @@ reset synchronizer.
    * - ``seq_start``, ``seq_first``
      - in
      - clk_core
-     - start the next strip; with ``seq_first``, strip 0 of the frame. The top's sequencer gives it only at ``p = 15``, after this lane's ``stat_strip_done`` for the strip and within 1,056 cycles of it. A misplaced start of frame ends the strip in progress, and the lane then takes only a start with ``seq_first``.
+     - start the next strip; with ``seq_first``, strip 0 of the frame. The top's sequencer gives it only at ``p = 15``, after this lane's ``stat_strip_done`` for the strip and within 1,056 cycles of it. A misplaced start of frame ends the strip in progress. The lane takes no start at the end of the period (``p = 0`` to ``15``) in which its misplaced start of frame came, with or without ``seq_first``, and after that only a start with ``seq_first``.
    * - ``stat_sof``, ``stat_strip_done``, ``stat_sof_err``
      - out
      - clk_core

@@ -132,9 +132,14 @@ as its lane's start of frame and does not restart the window.
 
 The new frame's strip 0 is written into ring slot 0 of its lane and edge
 link, which the strip in progress may still read. That lane therefore ends
-its strip at the misplaced start of frame and then ignores any strip start
-without ``seq_first``, so a start that the sequencer decided just before it
-saw the error is not taken either. The other lanes finish the strip from
+its strip at the misplaced start of frame. The sequencer sees the error
+one cycle after the lane, so a start that it decided at ``p = 14`` while
+the lane's pulse was high still arrives at ``p = 15``, with ``seq_first``
+if it starts strip 0. The lane therefore takes no start at the end of the
+period in which its misplaced start of frame came, and after that ignores
+any strip start without ``seq_first`` until the next frame's strip 0. No
+point of the dropped frame is read from rows of the new one. The other
+lanes finish the strip from
 their own rings. The merge drops the rounds in which some lanes have no
 result, so the points of the strip are sent only for the columns read
 before the misplaced start of frame.
@@ -608,24 +613,29 @@ synchronized request, which makes them qualified by that synchronizer. Read
 data comes back the same way. Status events (skew, misplaced start of
 frame, tag and FIFO overflow) cross to ``hclk`` as toggles through
 two-stage synchronizers and set their sticky bits there. ``CTRL.ENABLE``
-crosses as ``run_enable`` through a two-stage synchronizer into
-``clk_core``, where a register
-forms the decoder's enable. It falls at the next edge and rises at a
+crosses as ``run_go`` through a two-stage synchronizer into ``clk_core``,
+where a register forms the decoder's enable. It falls at the next edge and rises at a
 ``p = 15`` edge, no earlier than the third after it last fell (see Strip
 sequencing). ``clk_qtr`` takes that register at its next edge, a crossing
 between synchronous clocks with a single-cycle check, so both sides stop and
 start in a fixed order. ``FRAME``, ``PEAK_MIN`` and ``INDEX`` are taken at
 the ``CTRL`` write that sets ``ENABLE``, into ``hclk`` run copies that the
-decoder copies when its enable rises. ``run_enable`` is the request of a
-four-phase handshake whose answer, the decoder's synchronized enable or
-its running state, comes back through a synchronizer. The run copies load
-only while both are low, with ``run_enable`` rising at the same edge, so
-the decoder's copy is qualified by the synchronizer and never meets a
-change. If ``ENABLE`` is set again while the answer to the last run is
-still high, the settings wait in a staging copy, ``run_enable`` falls once
-the answer is high and rises with the staged settings once it is low. In
-the same way ``run_enable`` falls after a clear only once the answer to
-its rise is back. A
+decoder copies when its enable rises. The run copies have a four-phase
+handshake of their own: ``run_enable`` is its request, and its answer, the
+decoder's synchronized ``run_enable`` or its running state, comes back
+through a synchronizer. The decoder starts only while it sees both
+``run_go`` and ``run_enable`` high. The run copies load only while the
+request and the answer are both low, and ``run_go`` and ``run_enable``
+rise at that edge, so the decoder's copy is qualified by the synchronizer
+and never meets a change. ``run_go`` falls at the write that clears
+``ENABLE``, so the stop follows the clear by the interface's edges however
+the ``CTRL`` writes are spaced. ``run_enable`` falls after a clear once the
+answer to its rise is back. If ``ENABLE`` is set again before the answer
+has fallen, the settings wait in a staging copy and load, with ``run_go``
+rising, once it has. That takes up to about 30 ``clk_core`` cycles after a
+clear (two round trips of four ``clk_core`` and four ``hclk`` cycles), and
+the next start comes no earlier than the third ``p = 15`` edge after the
+stop, up to 52 cycles after the clear. A
 calibration access is served only while the ``clk_qtr`` copy is low.
 
 Floorplan

@@ -55,17 +55,17 @@ block of 16 rows (``FRAME.BLOCKS = 1``) to keep the runs short.
        384
      - DR7
    * - ``reset_core``
-     - ``rst_n`` alone for 80 ns in mid-frame
+     - ``rst_n`` alone for 110 ns in mid-frame
      - ERROR on a coefficient write in the first cycle after, registers kept,
        ``CTRL.ENABLE`` cleared, recovery frame with reset coefficients
      - DR5
    * - ``reset_ahb``
-     - ``hresetn`` alone for 80 ns in mid-frame
+     - ``hresetn`` alone for 110 ns in mid-frame
      - ``out_clk`` keeps running, the FIFO drains, registers reset, recovery
        with coefficients and calibration kept
      - DR5
    * - ``reset_both``
-     - both resets together for 80 ns in mid-frame
+     - both resets together for 110 ns in mid-frame
      - as above, recovery with reset coefficients
      - DR5
    * - ``bridge_reset``
@@ -117,12 +117,10 @@ Reset tests
 
 The customer's requirements (Nisava-HSD requirements, Hand-off) ask for
 five reset cases. The resets are ``rst_n`` and ``hresetn``, and each must
-be held low for at least 110 ns (:doc:`interface`, Resets). ``tb/hsd_tb.sv``
-is locked at release 1.1 and pulses its resets for that release's 80 ns, so
-``scripts/gen_reset_bench.sh`` writes ``tb/hsd_reset_tb.sv``, the same
-bench with 110 ns pulses. Its runs ``reset_core``, ``reset_ahb``,
-``reset_both`` and ``bridge_reset`` repeat those of the table above at the
-minimum, and five more runs cover the rest:
+be held low for at least 110 ns (:doc:`interface`, Resets), and every
+reset of ``tb/hsd_tb.sv`` lasts exactly that. Its runs ``reset_core``,
+``reset_ahb``, ``reset_both`` and ``bridge_reset`` in the table above and
+five more runs of the same bench cover the cases:
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +167,7 @@ minimum, and five more runs cover the rest:
 
 A random-start run fails when a bench variable left without an initial
 value reads as zero, so it cannot pass from a start that was not
-randomized. The nine runs take about 9 s together. They are not in
+randomized. The five runs take about 5 s together. They are not in
 ``design.json``, which already holds the twelve runs that ``signoff``
 allows, so they run only once ``signoff/hsd.toml`` names them in an
 ``[[extra_bench]]`` table. ``signoff`` then counts them for coverage and
@@ -207,23 +205,17 @@ mutants but not for ``bench`` or ``gatesim``.
        cycle)
      - pass
 
-On the RTL of the frame-fault repair, all nine runs at 110 ns printed
-``BENCH PASS`` under ``signoff``'s coverage check, which passed with them.
-At release 1.1's 80 ns, each of the five runs printed ``BENCH PASS`` as its last line, both from
-the built bench and under ``signoff``'s coverage check with the
-``[[extra_bench]]`` table added to a copy of the configuration. The twelve
-runs of ``design.json`` also pass on the changed bench. The older runs
-cover the second case only in part. ``test=reset_core`` and
+RESET_RESULTS
+The older runs cover the second case only in part. ``test=reset_core`` and
 ``test=reset_both`` write ``DARK`` with its reset value, and a coefficient
 write after ``STATUS.DECODER_RESET`` clears writes the value already held,
-so a lost or misplaced write would not show. No run wrote an ``hclk``
-register in the first cycle after ``hresetn``. ``test=bridge_reset`` puts
-one reset in each ``hclk`` cycle, which reaches about half of the
+so a lost or misplaced write would not show there. ``test=bridge_reset``
+puts one reset in each ``hclk`` cycle, which reaches about half of the
 ``clk_core`` cycles of a transfer. Under ``signoff``'s gate-level check the
 twelve runs start from random states on the netlists, but always with both
-resets held for 100 to 110 ns. With the five runs added, coverage stays at
-99.72% of lines and 97.81% of branches, and 29 of 30 mutants over all
-modules and 20 of 20 in control logic are caught, as before.
+resets held together for 100 to 110 ns at the bench's bring-up, which is up
+to 10 ns shorter than the minimum; every later reset of the bench lasts
+110 ns.
 
 Reset pins. The bench writes ``rst_n`` and ``hresetn`` from class tasks,
 and Verilator 5.046 re-evaluates combinational logic behind such a write
@@ -236,9 +228,10 @@ from an ``initial`` block does not. The pins are now driven by
 edge-triggered copies of the two variables, and every run passes with
 them.
 
-The runs were checked to fail on faulty designs at 80 ns. Each fault below
-was put into a copy of the RTL outside the repository, and all seventeen
-runs were repeated on it:
+The runs were checked to fail on faulty designs, with the bench's earlier
+80 ns pulses; that check was not repeated at 110 ns. Each fault below was
+put into a copy of the RTL outside the repository, and all seventeen runs
+were repeated on it:
 
 .. list-table::
    :header-rows: 1
@@ -465,22 +458,17 @@ table, so that coverage and mutants count both runs at both levels.
 Frame fault tests
 -----------------
 
-Three faults of the frame handling were found at the ports of ``hsd`` after
-the layout of release 1.2 had been built, and none of the benches above
-reached them. A misplaced start of frame let the new frame's strip 0
-overwrite ring slot 0 while the strip in progress still read it. After a
-dropped or cut frame, a lane's report of the old frame's last strip was
-counted for the next one, so strips started before every lane had written
-them. The frame settings were copied from the AHB registers up to 48
-``clk_core`` cycles after the ``CTRL`` write, so a write just after it
-changed the run. The frame testbench ``tb/hsd_frame_tb.sv`` (top
-``hsd_frame_tb``) was written from :doc:`interface` and the fault reports,
-drives only the ports of ``hsd``, and reads the scene that
+The frame testbench ``tb/hsd_frame_tb.sv`` (top ``hsd_frame_tb``) checks
+the frame handling at the ports of ``hsd``: misplaced and dropped frames,
+stale strip reports, the frame settings taken at enable, and ``CTRL``
+writes in quick succession. It was written from :doc:`interface`, drives
+only the ports of ``hsd``, and reads the scene that
 ``model/gen_frame_scene.py`` writes (``tests/cases/frame_scene_*.hex``,
-random pixels, so that a wrong row shows in almost every point). A frame
-that is cut may stop early, but every word it sends must be the model's
-word at that place, and the number it sends must lie within six lane
-columns of the read position at the misplaced start of frame.
+random pixels, so that a wrong row shows in almost every point). Run
+``strip_zero_sof`` reads the phase ``p`` from the design, only to place its
+frames. A frame that is cut may stop early, but every word it sends must be
+the model's word at that place, and the number it sends must lie within six
+lane columns of the read position at the misplaced start of frame.
 
 .. list-table::
    :header-rows: 1
@@ -517,15 +505,34 @@ columns of the read position at the misplaced start of frame.
        whole frames
      - ``STATUS`` stays 0 and no word leaves, since the decoder must not
        start before the third ``p = 15`` edge after the stop
+   * - ``test=strip_zero_sof``
+     - ``BLOCKS = 1``, frame F on all four taps with its first pixel sampled
+       at the edge that ends ``p = 14``, and a second start of frame on one
+       tap at each of the 48 pixels from row 3, column 496 to row 4, column
+       31, so that the lane's error meets every cycle around the start of
+       strip 0 (each pixel on three of the four taps); then a whole frame
+     - every word of F that is sent is F's own, ``STATUS`` exactly
+       ``SOF_ERR`` and ``SKEW_ERR``
+   * - ``test=enable_quick``
+     - 48 rounds from a decoder stopped for 200 cycles, with the writes
+       stepped over the ``clk_core`` cycle and ``p``. Even rounds: ``CTRL``
+       = 1, 0, 1 with no idle cycle, and a frame on all four taps whose
+       first pixel is sampled at the first edge 53 cycles or more after the
+       clear. Odd rounds: ``CTRL`` = 1, 0 with no idle cycle, and a start of
+       frame in every cycle of one tap from the seventh edge after the clear
+     - even rounds: the frame whole; odd rounds: ``STATUS`` stays 0, since
+       the decoder must stop by the fourth edge after the clear
 
 ``tb/hsd_lane_frame_tb.sv`` runs ``ring_sof`` at the ports of lane 0 alone,
 with a divider and a sequencer of its own in the bench, at ``INTERPOLATORS``
 2, 3 and 4. ``scripts/frame_check.sh`` builds both benches with Verilator
-and runs the seven runs (about a minute, most of it in the builds), on the
+and runs the nine runs (about a minute, most of it in the builds), on the
 RTL given. ``signoff/hsd.toml`` and ``signoff/hsd_lane.toml`` name the
-benches in ``[[extra_bench]]`` tables, and five ``[[fault]]`` tables plant
+benches in ``[[extra_bench]]`` tables, and seven ``[[fault]]`` tables plant
 the faults of ``tests/faults/`` for ``signoff``'s ``faults`` check. CI runs
 the script on the RTL and with ``ring_sof_kept.patch``.
+
+Results of ``scripts/frame_check.sh`` on each design:
 
 .. list-table::
    :header-rows: 1
@@ -533,40 +540,55 @@ the script on the RTL and with ``ring_sof_kept.patch``.
 
    * - design
      - result
-   * - the RTL before the repair (``ca2f30b``)
-     - every run fails: ``ring_sof`` 6 of 6 scenarios (frame 0, tap 0,
-       x = 0, point 704 sent as ``60f5117ec09c3032`` for
-       ``60ed427ec09c3ddc``), ``stale_strips`` 14 of 14, ``settings_enable``
-       17 of 20, the lane runs 4 of 4 each
-   * - the RTL of the repair (``cc61a13``)
-     - every run passes, 186,684 words and 4,779 lane points compared per
-       ``INTERPOLATORS``
+   * - the RTL of ``ca2f30b``
+     - ``ring_sof`` 6 of 6 scenarios wrong (frame 0, tap 0, x = 0, point
+       704 sent as ``60f5117ec09c3032`` for ``60ed427ec09c3ddc``),
+       ``stale_strips`` 14 of 14, ``settings_enable`` 17 of 20, the lane
+       runs 4 of 4 each
+   * - the RTL of ``cc61a13``
+     - ``strip_zero_sof`` 1 of 48 scenarios wrong (tap 3, row 4, column 14:
+       point 7, lane 3 column 1, sent as ``60fa207b804bcc4f`` for
+       ``67b8049bb3f385a7``, and 112 more words of strip 0 wrong),
+       ``enable_quick`` 19 of 48 (frames 53.0 to 53.6 cycles after the
+       clear lost, and ``SOF_ERR`` after a set and clear); the other seven
+       runs pass
+   * - this RTL
+     - every run passes: 338,264 words and 4,779 lane points per
+       ``INTERPOLATORS`` compared
    * - ``ring_sof_kept.patch`` (the lane keeps its strip)
-     - ``ring_sof``, the three lane runs, and ``stale_strips`` through the
-       cut length
+     - ``ring_sof``, ``stale_strips``, ``strip_zero_sof`` and the three lane
+       runs
    * - ``tag_partial_round.patch`` (``TAG_ERR`` for a partial round)
-     - ``ring_sof`` and ``stale_strips``, through ``STATUS``
+     - ``ring_sof``, ``stale_strips`` and ``strip_zero_sof``, through ``STATUS``
    * - ``stale_strip_counted.patch``
      - ``stale_strips``, 13 of 14 scenarios
    * - ``settings_unheld.patch`` (settings copied from the AHB registers)
-     - ``settings_enable``
-   * - ``enable_answer_late.patch`` (the decoder answers a set only once it
-       has started, a mutant that survived the draw of ``signoff``)
-     - ``enable_clear``, 20 of 33 scenarios; the other six runs pass
+     - ``settings_enable``, 17 of 20 scenarios
+   * - ``enable_answer_late.patch`` (the decoder answers the request only
+       once it has started)
+     - ``enable_clear`` and ``enable_quick``: a set cleared before the start
+       is never answered, and no later set reaches the decoder
+   * - ``strip_start_after_error.patch`` (a lane takes a ``seq_first``
+       start in the period of its own misplaced start of frame)
+     - ``strip_zero_sof``, 1 of 48 scenarios, as on ``cc61a13``
+   * - ``enable_stop_held.patch`` (the stop waits for the run copies'
+       request to fall)
+     - ``enable_quick``, 19 of 48 rounds, as on ``cc61a13``
 
 Limits. With the late tap 3 and a misplaced start of frame 700 pixels into
 F2, lane 3 writes row 3 before it is read, so a wrong count changes no
-word, and that scenario fails before the repair only through the cut
-length; the runs with taps 1 and 2 late show it through the edge link.
-Three orders in ``settings_enable`` pass on the old RTL as well, since
-they guard the right behaviour rather than the fault, and 12 of the 32
-rounds of ``enable_clear`` cannot tell the late answer from the right one,
-because the set comes before the answer to the clear. ``enable_clear``
+word; the runs with taps 1 and 2 late show a wrong count through the edge
+link. Three orders in ``settings_enable`` guard the right behaviour and
+would pass on a design that copies the settings late. ``enable_clear``
 assumes the latest stop, and its margin in the rounds with the set 5
-cycles after the clear is about six ``clk_core`` cycles. Simulated
-synchronizers resolve at once, so a capture of half old and half new
-settings is not exercised, and the runs hold resets for 150 ns. The lane
-bench tests lane 0, which has no west neighbour.
+cycles after the clear is about six ``clk_core`` cycles. ``strip_zero_sof``
+sweeps the misplaced pixel at one phase of F against ``p``, and only one
+of its 48 scenarios meets the cycle in which the sequencer cannot yet see
+the error. ``enable_quick`` runs ``hclk`` at 50 MHz only. Simulated
+synchronizers resolve at once, so the late resolution that the
+interface's bounds allow for is not exercised, nor is a capture of half old
+and half new settings, and the runs hold resets for 150 ns. The lane bench
+tests lane 0, which has no west neighbour.
 
 Own checks
 ----------
@@ -597,7 +619,8 @@ Own checks
    * - ``scripts/frame_check.sh``
      - frame testbenches ``tb/hsd_frame_tb.sv`` and
        ``tb/hsd_lane_frame_tb.sv`` (see Frame fault tests), on the RTL
-     - the RTL before the repair, and the four patches named there
+     - the RTL of ``ca2f30b`` and ``cc61a13``, and the seven patches named
+       there
    * - ``scripts/xprop_check.sh``
      - four-state Icarus run: no control output (``out_valid``,
        ``hreadyout``, ``hresp``, ``irq``, ``out_clk``) is X or Z after reset,

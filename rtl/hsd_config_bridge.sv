@@ -2,10 +2,12 @@
 // Coefficient writes reach clk_core and calibration accesses reach clk_qtr
 // through four-phase request and acknowledge handshakes, with the address
 // and data held in hclk registers while the request is high. Status events
-// return as toggles. ENABLE crosses into clk_core as a level, run_enable,
-// under a four-phase handshake, and its rising edge takes the frame settings
-// into the decoder from run copies that change only while the handshake is
-// idle. clk_qtr follows the clk_core copy. Every hold register sits behind a clock gate
+// return as toggles. ENABLE crosses into clk_core as a level, run_go, that
+// falls at the CTRL write that clears it. The frame settings wait in run
+// copies under a four-phase handshake of their own (run_enable and its
+// answer), and the decoder takes them at a start, which needs both levels
+// high. The run copies change only while that handshake is idle. clk_qtr
+// follows the clk_core copy. Every hold register sits behind a clock gate
 // that opens only for its own load.
 module hsd_config_bridge (
   input  logic             hclk,
@@ -80,6 +82,7 @@ module hsd_config_bridge (
   logic        run_load;
   logic        run_pending;
   logic        run_enable;
+  logic        run_go;
   logic        stage_clk;
   logic        run_clk;
   logic [6:0]  stage_blocks;
@@ -92,6 +95,7 @@ module hsd_config_bridge (
   logic        enable_ack_seen;
 
   logic        core_enable_seen;
+  logic        core_go_seen;
   logic        core_enable_next;
   logic        core_start;
   logic        settings_clk;
@@ -125,9 +129,13 @@ module hsd_config_bridge (
   // hclk end: frame settings
   // The run copies change only while run_enable is low and the decoder has
   // answered that it sees it low, so the decoder never takes them while they
-  // change. A CTRL write that sets ENABLE loads them at once when the
-  // decoder is stopped. Otherwise the settings wait in the staging copy, and
-  // run_enable first falls once the decoder has seen it rise.
+  // change. A CTRL write that sets ENABLE loads them at once, and raises
+  // run_go and run_enable, when that handshake is idle. Otherwise the
+  // settings wait in the staging copy, and run_enable first falls once the
+  // decoder has answered its rise. run_go falls at the write that clears
+  // ENABLE, whatever the state of the handshake, so the decoder stops at
+  // once, and it rises only with a load, so no start takes older settings
+  // than those of the last set.
   assign enable_next = (ctrl_enable & ~enable_clear) | enable_set;
   assign run_free = ~run_enable & ~enable_ack_seen;
   assign run_load = run_free & (enable_set | (run_pending & enable_next));
@@ -160,9 +168,15 @@ module hsd_config_bridge (
 
   always_ff @(posedge hclk or negedge link_hclk_rst_n) begin
     if (!link_hclk_rst_n) begin
+      run_go <= 1'b0;
       run_enable <= 1'b0;
       run_pending <= 1'b0;
     end else begin
+      if (run_load) begin
+        run_go <= 1'b1;
+      end else if (!enable_next) begin
+        run_go <= 1'b0;
+      end
       if (run_load) begin
         run_enable <= 1'b1;
       end else if (enable_ack_seen && (!enable_next || run_pending)) begin
@@ -288,6 +302,13 @@ module hsd_config_bridge (
   assign status_event = event_seen ^ event_seen_last;
 
   // clk_core end: enable and frame settings
+  hsd_sync u_sync_core_go (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .d(run_go),
+    .q(core_go_seen)
+  );
+
   hsd_sync u_sync_core_enable (
     .clk(clk_core),
     .rst_n(rst_core_n),
@@ -295,8 +316,8 @@ module hsd_config_bridge (
     .q(core_enable_seen)
   );
 
-  // The answer stays high while the decoder runs, which covers the clk_qtr
-  // copy of INDEX one clk_qtr edge after the start.
+  // The answer follows run_enable, and it stays high while the decoder runs,
+  // which covers the clk_qtr copy of INDEX one clk_qtr edge after the start.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       enable_ack <= 1'b0;
@@ -309,7 +330,7 @@ module hsd_config_bridge (
   // result loaded just before the stop reaches the FIFO gate up to 32 cycles
   // later, and a short ENABLE low must still drop it.
   assign drained = (stopped_periods == 2'd2) & (p == 4'd15);
-  assign core_enable_next = core_enable_seen & (core_enable | drained);
+  assign core_enable_next = core_go_seen & core_enable_seen & (core_enable | drained);
   assign core_start = core_enable_next & ~core_enable;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin

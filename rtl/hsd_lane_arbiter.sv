@@ -39,6 +39,7 @@ module hsd_lane_arbiter (
   logic [6:0] column;
   logic [1:0] upper_slot;
   logic       cut;
+  logic       err_period;
 
   logic       pending;
   logic       write_issue;
@@ -65,8 +66,18 @@ module hsd_lane_arbiter (
   // Strip sequencing, one lane column per period
   // A misplaced start of frame ends the strip in progress, because the new
   // frame's strip 0 goes into ring slot 0, which that strip may still read.
-  // Until the next frame's strip 0, a start of the dropped frame's next strip
-  // that was already on its way is ignored.
+  // No start is taken at the end of the period in which the misplaced start
+  // of frame came, with or without seq_first: the sequencer sees the error
+  // a cycle after the lane, so a start decided at p = 14 may still arrive.
+  // Later, until the next frame's strip 0, a start of the dropped frame's
+  // next strip that was already on its way is ignored.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      err_period <= 1'b0;
+    else
+      err_period <= (sof_err | err_period) & (phase != 4'd15);
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       strip_active <= 1'b0;
@@ -81,7 +92,7 @@ module hsd_lane_arbiter (
       strip_active <= 1'b0;
       cut <= 1'b1;
     end else if (phase == 4'd15) begin
-      if (seq_start && (seq_first || !cut)) begin
+      if (seq_start && !err_period && (seq_first || !cut)) begin
         cut <= 1'b0;
         strip_active <= 1'b1;
         strip_first <= seq_first;

@@ -8,18 +8,20 @@ work=$root/build/frame_check
 patch_file=
 jobs=${NUM_CORES:-3}
 run_limit=600
+only=
 
 usage() {
-  echo "usage: $0 [-r rtl_dir] [-p patch] [-w work_dir] [-j jobs]" >&2
+  echo "usage: $0 [-r rtl_dir] [-p patch] [-w work_dir] [-j jobs] [-t test]" >&2
   exit 2
 }
 
-while getopts "r:p:w:j:" option; do
+while getopts "r:p:w:j:t:" option; do
   case $option in
     r) rtl_dir=$(cd "$OPTARG" && pwd) ;;
     p) patch_file=$(realpath "$OPTARG") ;;
     w) work=$OPTARG ;;
     j) jobs=$OPTARG ;;
+    t) only=$OPTARG ;;
     *) usage ;;
   esac
 done
@@ -98,16 +100,23 @@ for entry in "${benches[@]}"; do
     echo "bench $name did not build"
   fi
   if [ "$top" = hsd_frame_tb ]; then
-    tests=(ring_sof stale_strips settings_enable enable_clear)
+    tests=(ring_sof stale_strips settings_enable enable_clear strip_zero_sof enable_quick)
   else
     tests=(ring_sof)
   fi
   for test in "${tests[@]}"; do
+    if [ -n "$only" ] && [ "$test" != "$only" ]; then
+      continue
+    fi
     total=$((total + 1))
     run "$name.$test" "$work/obj_$name/bench" "+test=$test" || failed=$((failed + 1))
   done
 done
 
+if [ "$total" -eq 0 ]; then
+  echo "FRAME FAIL: no run matches $only"
+  exit 1
+fi
 if [ "$failed" -ne 0 ]; then
   echo "FRAME FAIL: $failed of $total runs"
   exit 1

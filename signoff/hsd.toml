@@ -57,8 +57,8 @@ reason = "each reset enters every domain through a two-stage synchronizer (hsd_s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.run_enable", "u_bridge.enable_ack", "u_bridge.coef_req", "u_bridge.coef_ack", "u_bridge.cal_req", "u_bridge.cal_ack", "u_bridge.core_alive", "u_bridge.qtr_alive", "u_bridge.skew_toggle", "u_bridge.sof_toggle", "u_bridge.tag_toggle", "u_bridge.overflow_toggle"]
-reason = "enable and its answer, four-phase requests and acknowledges, far-side alive flags and status toggles, each through hsd_sync"
+from = ["u_bridge.run_go", "u_bridge.run_enable", "u_bridge.enable_ack", "u_bridge.coef_req", "u_bridge.coef_ack", "u_bridge.cal_req", "u_bridge.cal_ack", "u_bridge.core_alive", "u_bridge.qtr_alive", "u_bridge.skew_toggle", "u_bridge.sof_toggle", "u_bridge.tag_toggle", "u_bridge.overflow_toggle"]
+reason = "the ENABLE level, the run copies' request and its answer, four-phase requests and acknowledges, far-side alive flags and status toggles, each through hsd_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -68,20 +68,19 @@ reason = "held while the request (or, for read data, the acknowledge) is high, a
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.run_index", "u_bridge.run_peak_min", "u_bridge.run_blocks"]
-reason = "run copies of the frame settings, loaded only while run_enable is low and its synchronized answer shows the decoder stopped, and taken by the decoder at its first start after run_enable rises through its synchronizer"
+reason = "run copies of the frame settings, loaded only while run_enable is low and its synchronized answer shows the decoder stopped, and taken by the decoder only at a start, which needs run_enable seen high through its synchronizer"
 
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
 reason = "held for a whole test, low in functional mode"
 
-# Reset runs at the 110 ns minimum (doc/verification.rst, Reset tests), from the copy of the bench that
-# scripts/gen_reset_bench.sh writes: each reset alone and together, the bus sweep, minimum lengths with a first-cycle
-# access, every cycle of each transfer between clocks, and three random start states
+# Reset runs beyond the bench's twelve (doc/verification.rst, Reset tests), all with the bench's 110 ns pulses:
+# minimum lengths with a first-cycle access, every cycle of each transfer between clocks, and three random start states
 [[extra_bench]]
-top = "hsd_reset_tb"
-files = ["tb/hsd_reset_tb.sv"]
-plusargs = ["+test=reset_core", "+test=reset_ahb", "+test=reset_both", "+test=bridge_reset",
+top = "hsd_tb"
+files = ["tb/hsd_tb.sv"]
+plusargs = [
   "+test=reset_minimum", "+test=reset_transfer",
   "+test=random_core_first +verilator+rand+reset+2 +verilator+seed+21",
   "+test=random_ahb_first +verilator+rand+reset+2 +verilator+seed+22",
@@ -112,12 +111,14 @@ plusargs = ["+test=edge_ring", "+test=capture_tags"]
 patch = "tests/faults/dark_shared_gate.patch"
 fails = "bench"
 
-# Frame faults (doc/verification.rst, Frame fault tests): a misplaced start of frame during a strip, stale strip
-# reports after a dropped or cut frame, and frame settings written around the CTRL write that sets ENABLE
+# Frame faults (doc/verification.rst, Frame fault tests): a misplaced start of frame during a strip or at the start of
+# strip 0, stale strip reports after a dropped or cut frame, frame settings written around the CTRL write that sets
+# ENABLE, and CTRL writes back to back
 [[extra_bench]]
 top = "hsd_frame_tb"
 files = ["tb/hsd_frame_tb.sv"]
-plusargs = ["+test=ring_sof", "+test=stale_strips", "+test=settings_enable", "+test=enable_clear"]
+plusargs = ["+test=ring_sof", "+test=stale_strips", "+test=settings_enable", "+test=enable_clear",
+  "+test=strip_zero_sof", "+test=enable_quick"]
 
 [[fault]]
 name = "ring_sof_kept"
@@ -146,5 +147,17 @@ says = "FRAME FAIL"
 [[fault]]
 name = "enable_answer_late"
 patch = "tests/faults/enable_answer_late.patch"
+command = "bash scripts/frame_check.sh -j 3 -w build/frame_fault"
+says = "FRAME FAIL"
+
+[[fault]]
+name = "strip_start_after_error"
+patch = "tests/faults/strip_start_after_error.patch"
+command = "bash scripts/frame_check.sh -j 3 -w build/frame_fault"
+says = "FRAME FAIL"
+
+[[fault]]
+name = "enable_stop_held"
+patch = "tests/faults/enable_stop_held.patch"
 command = "bash scripts/frame_check.sh -j 3 -w build/frame_fault"
 says = "FRAME FAIL"

@@ -123,7 +123,8 @@ top = "hsd_frame_tb"
 files = ["rtl/hsd_ahb.sv", "rtl/hsd_calib.sv", "rtl/hsd_clock_gate.sv", "rtl/hsd_clocks.sv", "rtl/hsd_config_bridge.sv",
   "rtl/hsd_merge.sv", "rtl/hsd_out.sv", "rtl/hsd_out_fifo.sv", "rtl/hsd_sequencer.sv", "rtl/hsd_sram_1024x32.sv",
   "rtl/hsd_thickness.sv", "rtl/hsd.sv", "tb/hsd_frame_tb.sv"]
-plusargs = ["+test=ring_sof", "+test=stale_strips", "+test=settings_enable", "+test=enable_clear"]
+plusargs = ["+test=ring_sof", "+test=stale_strips", "+test=settings_enable", "+test=enable_clear",
+  "+test=strip_zero_sof"]
 
 [[extra_bench]]
 top = "hsd_lane_frame_tb"
@@ -133,5 +134,11 @@ plusargs = ["+test=ring_sof"]
 [[fault]]
 name = "ring_sof_kept"
 patch = "tests/faults/ring_sof_kept.patch"
+command = "bash scripts/frame_check.sh -j 3 -w build/frame_fault"
+says = "FRAME FAIL"
+
+[[fault]]
+name = "strip_start_after_error"
+patch = "tests/faults/strip_start_after_error.patch"
 command = "bash scripts/frame_check.sh -j 3 -w build/frame_fault"
 says = "FRAME FAIL"

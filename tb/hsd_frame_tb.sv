@@ -169,10 +169,22 @@ module hsd_frame_tb;
     end
   end
 
-  longint core_count = 0;
+  longint  core_count = 0;
+  realtime core_edge_time = 0.0;
 
-  always @(posedge clk_core)
+  always @(posedge clk_core) begin
     core_count = core_count + 1;
+    core_edge_time = $realtime;
+  end
+
+  // Count of the first clk_core edge at or after a time
+  function automatic longint edge_at_or_after(realtime t);
+    longint n;
+    n = core_count;
+    while (core_edge_time + real'(n - core_count) * period_ns < t - 0.001)
+      n++;
+    return n;
+  endfunction
 
   // Taps, each playing its own list of pixel runs
   typedef struct {
@@ -813,10 +825,10 @@ module hsd_frame_tb;
     check_settings(BEFORE_D, "settings just before CTRL");
   endtask
 
-  // ENABLE cleared, then set and cleared again before the decoder may start. The set comes at most 5 hclk cycles
-  // after the clear, so even a second clear passed on four clk_core and four hclk cycles after the set lands well
-  // before the third p = 15 edge after the stop. A decoder that runs a few cycles takes two starts of frame of the
-  // train, 4 cycles apart, and sets SOF_ERR.
+  // ENABLE cleared, then set and cleared again before the decoder may start: the set comes at most 5 hclk cycles
+  // after the clear, and the second clear 1 or 2 hclk cycles after the set, well before the third p = 15 edge after
+  // the stop. A decoder that runs a few cycles takes two starts of frame of the train, 4 cycles apart, and sets
+  // SOF_ERR.
   localparam int SOF_TRAIN_CYCLES = 116;
 
   task automatic sof_train(int tap, longint start);
@@ -874,6 +886,101 @@ module hsd_frame_tb;
     stream_frames(RING_0, RING_1, "enabled after the short pulses");
   endtask
 
+  // A misplaced start of frame on tap K at pixel m of F, m swept over the 48 pixels from row 3, column 496 to row
+  // 4, column 31, around the start of strip 0. F starts at the same phase in every scenario: its first pixel is
+  // sampled at the clk_core edge that ends p = 14. The phase is read from the design only to place the frame; all
+  // checks are at the ports. Every point of F that is sent must be F's own, so strip 0 is either sent for the
+  // columns read before the cut or dropped.
+  task automatic strip_zero_scenario(int tap, int misplaced);
+    longint start;
+    @(negedge clk_core);
+    while (dut.p != 4'd14)
+      @(negedge clk_core);
+    start = core_count + 1 + 48;
+    for (int k = 0; k < 4; k++) begin
+      if (k == tap) begin
+        tap_add(k, start, entry_unit(RING_0) * UNIT_CYCLES, misplaced, 1'b1);
+        tap_add(k, 0, entry_unit(RING_0) * UNIT_CYCLES + misplaced, UNIT_CYCLES - misplaced, 1'b1);
+      end else begin
+        tap_frame(k, start, RING_0);
+      end
+      tap_frame(k, 0, RING_1);
+    end
+    expect_frame(RING_0, 1'b0, 0, cut_words(0, misplaced - 2048, CUT_MARGIN_COLUMNS),
+                 $sformatf("F (tap %0d, row %0d, column %0d)", tap, misplaced / 512, misplaced % 512));
+    expect_frame(RING_1, 1'b1, 0, 0, "next");
+    finish_scenario($sformatf("strip 0 tap %0d row %0d column %0d", tap, misplaced / 512, misplaced % 512),
+                    SOF_ERR | SKEW_ERR);
+  endtask
+
+  task automatic strip_zero_test();
+    setup(RING_0, TAG_ERR | FIFO_OVF);
+    bus_write(ADDRESS_CTRL, 32'h1);
+    wait_cycles(100);
+    for (int i = 0; i < 48; i++)
+      strip_zero_scenario((i + i / 16) % 4, 3 * 512 + 496 + i);
+  endtask
+
+  // CTRL = 1, 0, 1 with no idle bus cycle, from a decoder stopped for 200 cycles. Even rounds: a frame on all four
+  // taps whose first pixel is sampled at the first clk_core edge 53 cycles or more after the clear's data phase
+  // ends (over 50 cycles after the second set) must arrive whole. Odd rounds end with a second clear, CTRL = 1, 0:
+  // the decoder must stop by the fourth edge after that clear, so a start of frame in every cycle of one tap from
+  // the seventh edge on is taken at most once and sets no SOF_ERR.
+  task automatic enable_quick_round(int round);
+    string name;
+    int tap;
+    longint first;
+    tap = (round / 2) % 4;
+
+    bus_write(ADDRESS_CTRL, 32'h0);
+    wait_cycles(200);
+
+    // Phase against clk_core by a stretched hclk, against p by whole hclk cycles
+    hclk_stretch_ns = period_ns * real'((5 * (round / 2)) % 16) / 16.0;
+    @(posedge hclk);
+    repeat ((round / 2) % 7) @(posedge hclk);
+
+    burst_add(ADDRESS_CTRL, 32'h1);
+    burst_add(ADDRESS_CTRL, 32'h0);
+    if (round % 2 == 0) begin
+      burst_add(ADDRESS_CTRL, 32'h1);
+      burst_end.delete();
+      fork
+        burst_run();
+        begin
+          wait (burst_end.size() > 1);
+          first = edge_at_or_after(burst_end[1] + 53.0 * period_ns);
+          for (int k = 0; k < 4; k++)
+            tap_frame(k, first, RING_0);
+        end
+      join
+      name = $sformatf("enable quick round %0d, set, clear, set, frame %0.1f cycles after the clear", round,
+                       (core_edge_time + real'(first - core_count) * period_ns - burst_end[1]) / period_ns);
+      expect_frame(RING_0, 1'b1, 0, 0, name);
+    end else begin
+      burst_end.delete();
+      fork
+        burst_run();
+        begin
+          wait (burst_end.size() > 1);
+          first = core_count + 6;
+          tap_add(tap, first, entry_unit(RING_0) * UNIT_CYCLES, 1, 1'b1);
+          for (int run = 1; run < SOF_TRAIN_CYCLES; run++)
+            tap_add(tap, 0, entry_unit(RING_0) * UNIT_CYCLES + run, 1, 1'b1);
+        end
+      join
+      name = $sformatf("enable quick round %0d, set and clear, tap %0d", round, tap);
+    end
+    $display("%0.1f ns: %s, CTRL writes end %0.1f, %0.1f ns", $realtime, name, burst_end[0], burst_end[1]);
+    finish_scenario(name, 32'h0);
+  endtask
+
+  task automatic enable_quick_test();
+    setup(RING_0, 32'hF);
+    for (int round = 0; round < 48; round++)
+      enable_quick_round(round);
+  endtask
+
   // Watchdog
   initial begin
     #20_000_000.0;
@@ -925,6 +1032,10 @@ module hsd_frame_tb;
       settings_test();
     end else if (test_name == "enable_clear") begin
       enable_clear_test();
+    end else if (test_name == "strip_zero_sof") begin
+      strip_zero_test();
+    end else if (test_name == "enable_quick") begin
+      enable_quick_test();
     end else begin
       fail($sformatf("no test %s", test_name));
     end

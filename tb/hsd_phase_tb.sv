@@ -20,7 +20,7 @@ module hsd_phase_tb;
 
   localparam realtime CORE_HALF_PERIOD = 4.31;
   localparam realtime HCLK_HALF_PERIOD = 10.0;
-  localparam realtime RESET_LENGTH = 80.0;
+  localparam realtime RESET_LENGTH = 110.0;
   localparam int CYCLES_PER_RUN = 40;
   localparam int MAX_REPORTS = 20;
 

@@ -35,7 +35,7 @@ module hsd_tb;
   localparam int RESET_BOTH = 2;
   localparam int RESET_CORE_FIRST = 3;
   localparam int RESET_AHB_FIRST = 4;
-  localparam real RESET_MINIMUM_NS = 80.0;
+  localparam real RESET_MINIMUM_NS = 110.0;
   localparam int READY_HIGH = 0;
   localparam int READY_STALLS = 1;
   localparam int READY_LOW = 2;

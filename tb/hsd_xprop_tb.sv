@@ -6,7 +6,7 @@ module hsd_xprop_tb;
 
   localparam realtime CORE_HALF_PERIOD = 4.31;
   localparam realtime HCLK_HALF_PERIOD = 10.0;
-  localparam realtime RESET_LENGTH = 80.0;
+  localparam realtime RESET_LENGTH = 110.0;
   localparam int STREAM_CYCLES = 3600;
   localparam int ROWS_PER_FRAME = 16;
   localparam int AHB_TIMEOUT = 100;
