@@ -103,7 +103,11 @@ $(LANE_RESULTS)/5_3_fillcell.odb: $(LANE_STAMPS)/route
 $(LANE_STAMPS)/eco: $(LANE_RESULTS)/5_3_fillcell.odb FORCE
 	$(call stamp,$@,$(LANE_RESULTS)/5_3_fillcell.odb $(LANE_SETUP) $(LANE_SDC) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_lib.tcl $(FLOW_DIR)/common/eco_extract.tcl $(FLOW_DIR)/common/spacers.tcl $(FLOW_DIR)/hsd_lane/eco.tcl)
 
-# The extraction runs in sessions of its own, before and after the repair (flow/common/eco_extract.tcl).
+# The extraction runs in sessions of its own, before and after each round of repair (flow/common/eco_extract.tcl).
+# The reroute of a round moves wires beside the nets that it routes again, and in lane run 17 it left one
+# clk_core-to-clk_half register input at -0.018 ns of hold that had been over the margin before it. A second round
+# mends what the first round's extraction still shows, on its database; it leaves the database as it is when nothing
+# is under the margins.
 $(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/eco
 	$(call orfs,hsd_lane,$(LANE_RTL)) do-5_route.sdc
 	$(call orfs,hsd_lane,$(LANE_RTL)) HSD_ECO_STEM=5_4_eco_before \
@@ -111,6 +115,10 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/eco
 	$(call orfs,hsd_lane,$(LANE_RTL)) RUN_SCRIPT=$(FLOW_DIR)/hsd_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(call orfs,hsd_lane,$(LANE_RTL)) HSD_ECO_STEM=5_4_eco_after HSD_ECO_INPUT=5_route.odb \
 	  RUN_SCRIPT=$(FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract_after run
+	$(call orfs,hsd_lane,$(LANE_RTL)) HSD_ECO_INPUT=5_route.odb HSD_ECO_PARASITICS=5_4_eco_after HSD_ECO_PREFIX=eco2 \
+	  RUN_SCRIPT=$(FLOW_DIR)/hsd_lane/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 run
+	$(call orfs,hsd_lane,$(LANE_RTL)) HSD_ECO_STEM=5_4_eco_after2 HSD_ECO_INPUT=5_route.odb \
+	  RUN_SCRIPT=$(FLOW_DIR)/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract_after2 run
 
 # Final database, its report and GDS
 $(LANE_STAMPS)/final: $(LANE_RESULTS)/5_route.odb FORCE

@@ -465,8 +465,9 @@ writes in quick succession. It was written from :doc:`interface`, drives
 only the ports of ``hsd``, and reads the scene that
 ``model/gen_frame_scene.py`` writes (``tests/cases/frame_scene_*.hex``,
 random pixels, so that a wrong row shows in almost every point). Run
-``strip_zero_sof`` reads the phase ``p`` from the design, only to place its
-frames. A frame that is cut may stop early, but every word it sends must be
+``strip_zero_sof`` places its frames by the phase ``p``, which it counts
+from the release of ``rst_n`` as :doc:`interface` (Resets) and
+:doc:`plan` (Corner turn) give it. A frame that is cut may stop early, but every word it sends must be
 the model's word at that place, and the number it sends must lie within six
 lane columns of the read position at the misplaced start of frame.
 

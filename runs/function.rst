@@ -292,3 +292,21 @@ reset with the lanes, and a stale ``res_valid`` after a reset reaches the
 FIFO write only while the ``clk_qtr`` copy of the enable is high, which
 the reset clears. The lane ports' values there are not specified, so no
 test was added for them; they stay listed here.
+
+Frame repair, second pass: mutants
+----------------------------------
+
+``signoff run signoff/hsd.toml --only mutants -j 6`` on the RTL of the
+second pass (``6c71780``, with ``strip_zero_sof`` and ``enable_quick`` in
+the frame testbench) passed its bars, 86.7% over all modules and 90.0% in
+control logic by the design's own bench, with two survivors::
+
+   note: survivor 20 (all): rtl/hsd_sync.sv:11: u_bridge.u_sync_core_enable.q is never reset
+   note: survivor 102 (control): rtl/hsd_lane_arbiter.sv:81: u_lane3.u_arbiter.cut is never reset
+
+Survivor 20 is the one above. Survivor 102 changes no port: ``cut`` only
+turns away starts without ``seq_first``, and the first start of every
+frame carries ``seq_first``, which a lane takes whatever ``cut`` holds and
+which clears it. A start without ``seq_first`` follows only a start of the
+same frame. No test can tell the mutant from the design, so none was
+added.

@@ -177,6 +177,14 @@ module hsd_frame_tb;
     core_edge_time = $realtime;
   end
 
+  // p is 0 in reset and counts from the first edge after the clk_core domain leaves reset, the second edge after
+  // rst_n rises (doc/plan.rst, Corner turn; doc/interface.rst, Resets), so the cycle that ends at edge n of the count
+  // has p = (n - rise_count - 3) mod 16
+  longint rise_count = 0;
+
+  always @(posedge rst_n)
+    rise_count = core_count;
+
   // Count of the first clk_core edge at or after a time
   function automatic longint edge_at_or_after(realtime t);
     longint n;
@@ -888,15 +896,13 @@ module hsd_frame_tb;
 
   // A misplaced start of frame on tap K at pixel m of F, m swept over the 48 pixels from row 3, column 496 to row
   // 4, column 31, around the start of strip 0. F starts at the same phase in every scenario: its first pixel is
-  // sampled at the clk_core edge that ends p = 14. The phase is read from the design only to place the frame; all
-  // checks are at the ports. Every point of F that is sent must be F's own, so strip 0 is either sent for the
-  // columns read before the cut or dropped.
+  // sampled at the clk_core edge that ends p = 14. Every point of F that is sent must be F's own, so strip 0 is
+  // either sent for the columns read before the cut or dropped.
   task automatic strip_zero_scenario(int tap, int misplaced);
     longint start;
-    @(negedge clk_core);
-    while (dut.p != 4'd14)
-      @(negedge clk_core);
-    start = core_count + 1 + 48;
+    start = core_count + 48;
+    while ((start - rise_count - 3) % 16 != 14)
+      start++;
     for (int k = 0; k < 4; k++) begin
       if (k == tap) begin
         tap_add(k, start, entry_unit(RING_0) * UNIT_CYCLES, misplaced, 1'b1);

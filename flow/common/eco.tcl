@@ -1,5 +1,8 @@
 # ECO on the routed database
 # The stage reads the routed and filled 5_3_fillcell.odb and writes 5_route.odb, unchanged when nothing needs mending.
+# A further round reads and writes other files: HSD_ECO_INPUT names the database read, HSD_ECO_OUTPUT the one written,
+# HSD_ECO_PARASITICS the stem of the extraction (default 5_4_eco_before) and HSD_ECO_PREFIX the prefix of the new
+# cells' names (default eco), so that a second round's cells do not take the first round's names.
 # Misses are measured as sign-off measures them, on the nominal extraction scaled by 1.12 at the slow corner and by
 # 0.88 at the fast one. eco_extract.tcl writes that extraction in a session of its own (5_4_eco_before_*.spef), since
 # extract_parasitics rewrites the wires in memory and a database written or routed after it breaks the minimum-area
@@ -19,7 +22,11 @@
 # incremental global route and the detailed router route them while every other wire stays.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+set eco_input [expr { [env_var_exists_and_non_empty HSD_ECO_INPUT] ? $::env(HSD_ECO_INPUT) : "5_3_fillcell.odb" }]
+set eco_output [expr { [env_var_exists_and_non_empty HSD_ECO_OUTPUT] ? $::env(HSD_ECO_OUTPUT) : "5_route.odb" }]
+set eco_stem [expr { [env_var_exists_and_non_empty HSD_ECO_PARASITICS] ? $::env(HSD_ECO_PARASITICS) : "5_4_eco_before" }]
+set eco_prefix [expr { [env_var_exists_and_non_empty HSD_ECO_PREFIX] ? $::env(HSD_ECO_PREFIX) : "eco" }]
+load_design $eco_input 5_1_grt.sdc
 set ::clock_tree_built 1
 read_sdc $::env(HSD_SDC)
 set_propagated_clock [all_clocks]
@@ -30,7 +37,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 source $::env(FLOW_DIR)/common/eco_lib.tcl
 source $::env(FLOW_DIR)/common/spacers.tcl
 
-eco_read_parasitics 5_4_eco_before
+eco_read_parasitics $eco_stem
 lassign [eco_summary "before ECO"] setup_slack hold_slack electrical
 
 set hold_margin $::env(HSD_ECO_HOLD_MARGIN)
@@ -200,7 +207,9 @@ if { [env_var_exists_and_non_empty HSD_ECO_OUTPUT_LIMIT_FF] } {
 set design_margin [expr { [env_var_exists_and_non_empty HSD_ECO_DESIGN_MARGIN] ? $::env(HSD_ECO_DESIGN_MARGIN) : "" }]
 if { $hold_pins == 0 && [dict size $targets] == 0 && $electrical == 0 && [llength $loaded] == 0 && $design_margin == "" } {
   utl::info FLW 933 "ECO: nothing to mend, the routed database goes on unchanged"
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  if { $eco_input ne $eco_output } {
+    file copy -force $::env(RESULTS_DIR)/$eco_input $::env(RESULTS_DIR)/$eco_output
+  }
   exit
 }
 
@@ -217,10 +226,10 @@ if { [env_var_exists_and_non_empty HSD_ECO_LISTS] } {
   set added [mend_listed $targets $margins]
   utl::info FLW 935 "ECO: $added delay cells in front of [dict size $targets] listed pins and ports"
 } else {
-  set added [mend_macro_inputs $margins eco_hold]
+  set added [mend_macro_inputs $margins ${eco_prefix}_hold]
   utl::info FLW 935 "ECO: $added delay cells in front of macro inputs"
   if { $register_margin != "" } {
-    lassign [mend_register_inputs $register_margin eco_reg] pins cells
+    lassign [mend_register_inputs $register_margin ${eco_prefix}_reg] pins cells
     utl::info FLW 978 "ECO: $cells delay cells in front of $pins register inputs under $register_margin ns of hold slack"
   }
 }
@@ -235,8 +244,8 @@ set index 0
 foreach entry $loaded {
   lassign $entry iterm net load
   lassign [iterm_centre $iterm] x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] -buffer_name eco_load_$index \
-    -net_name eco_load_${index}_net
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] -buffer_name ${eco_prefix}_load_$index \
+    -net_name ${eco_prefix}_load_${index}_net
   utl::info FLW 936 [format "ECO: buffer beside %s/%s (%.1f fF)" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [expr { $load * 1e15 }]]
   incr index
@@ -315,4 +324,4 @@ hsd_fill_gaps $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$eco_output

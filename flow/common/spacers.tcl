@@ -90,7 +90,10 @@ proc hsd_fill_gaps { names } {
     }
   }
 
+  # A later round of the same stage fills the gaps that its own reroute opened, so the names go on after the last
+  # fill of an earlier round (dbInst_create returns NULL for a name that is taken).
   set count 0
+  set serial 0
   foreach row [$block getRows] {
     set bottom [[$row getBBox] yMin]
     set spans [expr { [dict exists $occupied $bottom] ? [dict get $occupied $bottom] : {} }]
@@ -105,7 +108,14 @@ proc hsd_fill_gaps { names } {
         foreach candidate $masters {
           lassign $candidate width master
           if { $width <= $gap } {
-            set inst [odb::dbInst_create $block $master FILLER_GAP_$count]
+            while { [$block findInst FILLER_GAP_$serial] != "NULL" } {
+              incr serial
+            }
+            set inst [odb::dbInst_create $block $master FILLER_GAP_$serial]
+            if { $inst == "NULL" } {
+              utl::error FLW 979 "gap fill: FILLER_GAP_$serial could not be created"
+            }
+            incr serial
             $inst setOrient [$row getOrient]
             $inst setLocation $x $bottom
             $inst setPlacementStatus PLACED
