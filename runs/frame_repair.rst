@@ -198,3 +198,158 @@ about 1.3 ns), and the worst crossing skew is -0.674 ns against 0.7, from
    * - clock check, worst spread / crossing skew (slow)
      - 0.579 / +0.666 ns
      - 0.469 / -0.674 ns
+
+Second pass: lane run 17 and top run 17
+=======================================
+
+Two cases of the frame handling still failed at the ports of ``hsd`` on
+the RTL of ``cc61a13``, and the locked benches moved to 110 ns resets.
+The RTL changed at ``6c71780``, and both levels were built again on it
+from synthesis (lane run 17, top run 17).
+
+Causes and mends
+----------------
+
+Strip 0 start at a misplaced start of frame. ``hsd_sequencer`` blocks a
+strip start with its registered copy of the lanes' ``stat_sof_err``, one
+cycle behind the lane. A start of strip 0 decided at ``p = 14`` while a
+lane's error pulse was high therefore reached the lanes at ``p = 15`` with
+``seq_first``, and ``hsd_lane_arbiter`` took every start with
+``seq_first``. The lane then read strip 0 of the dropped frame from ring
+slot 0 while the new frame wrote its rows there, and every round was
+complete, so the points were sent. The arbiter now keeps a flag
+(``err_period``) from its own misplaced start of frame to the end of that
+period, and takes no start while it is set, with or without
+``seq_first``. The strip's points are then dropped with the incomplete
+rounds.
+
+Late stop after a quick clear. The first pass made ``run_enable`` both the
+decoder's enable and the request of the run copies' handshake, and held it
+high after a clear until the answer to the last set was back. A clear that
+came before that answer stopped the decoder up to about ten cycles late,
+and the drain before the next start counted from that stop, so a start of
+frame 53 cycles after the clear could be lost. ``ENABLE`` now crosses as
+``run_go``, which falls at the write that clears it and rises only with a
+load of the run copies; ``run_enable`` is the request of the run copies
+alone, and a start needs both. The sign-off crossing entry adds
+``run_go``.
+
+Locked benches. ``tb/hsd_tb.sv``, ``tb/hsd_phase_tb.sv`` and
+``tb/hsd_xprop_tb.sv`` were taken over from the lock with 110 ns resets,
+and the generated bench ``tb/hsd_reset_tb.sv``, its generator and its CI
+check were removed. The five extra reset runs run on ``tb/hsd_tb.sv``
+again.
+
+Tests
+-----
+
+``scripts/frame_check.sh`` with the new runs ``strip_zero_sof`` and
+``enable_quick``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - ``cc61a13``
+     - ``strip_zero_sof`` 1 of 48 scenarios wrong, ``enable_quick`` 19 of
+       48; the other seven runs pass
+   * - ``6c71780``
+     - ``FRAME PASS: 9 runs``
+
+::
+
+   before: BENCH FAIL 5229172.7 ns: frame F (tap 3, row 4, column 14) point 7 (point row 0, lane 3 column 1): expected 67b8049bb3f385a7 ..., got 60fa207b804bcc4f ...
+   before: BENCH FAIL 549305.7 ns: frame enable quick round 2, set, clear, set, frame 53.0 cycles after the clear: 0 of 2048 words arrived
+   before: BENCH FAIL 422003.3 ns: enable quick round 1, set and clear, tap 0: STATUS reads 002, expected 000
+   after:  run top.strip_zero_sof: PASS (7 s), SUMMARY strip_zero_sof: 48 scenarios, 0 wrong, 98332 words compared, 48 frames whole, 0 errors
+   after:  run top.enable_quick: PASS (2 s), SUMMARY enable_quick: 48 scenarios, 0 wrong, 49152 words compared, 24 frames whole, 0 errors
+
+The first version of ``strip_zero_sof`` read ``dut.p`` to place its
+frames; ``signoff``'s mutant harness could not build it (``Can't find
+definition of 'p'``), so the run now counts ``p`` from the release of
+``rst_n`` as the specification gives it, and fails at the same pixel on
+``cc61a13``. Two deliberate faults, ``strip_start_after_error.patch`` and
+``enable_stop_held.patch``, put each cause back; each fails its run as
+``cc61a13`` does (doc/verification.rst, Frame fault tests). The three
+older patches of the arbiter and the bridge were written again on the new
+RTL, and all seven print ``FRAME FAIL``.
+
+Layout
+------
+
+Lane run 17 went from synthesis to GDS on the flow of ``1292db2`` at 8
+threads (about an hour). Its first whole sign-off failed ``slack`` alone:
+hold -0.006 ns at the fast corner on ``u_capture.stack[226]`` to
+``u_window.upper_right[226]``, a ``clk_core``-to-``clk_half`` input that
+the ECO round's reroute had moved (the stage's own extraction read -0.018
+ns after the round, -0.041 ns before it). The lane's ECO stage now has a
+second round on the first round's database and extraction (``6bf4045``).
+It put 18 delay cells in front of 16 register inputs and one macro input
+and routed 208 nets again, and its extraction read setup +0.746 ns and
+hold +0.046 ns. Its first try stopped in the gap fill, whose names
+clashed with the first round's (``invalid command name "NULL"``); the
+fill now takes free names and stops on a name it cannot create
+(FLW-0979).
+
+The stamp of the lane's route stage reads ``flow/common/spacers.tcl``, so
+a stamp refresh made without ``NUM_CORES`` ran the route stage again at 4
+threads. That database was not used: the second round ran on the first
+round's database from the 8-thread route, which is what ``make`` gives on
+the committed flow at 8 threads, since the changed gap fill names its
+cells as before in a database without gap fill.
+
+The second whole sign-off gave ``SIGNOFF PASS hsd_lane``, 30 checks,
+setup +0.747 ns, hold +0.059 ns, 14.19 mW
+(``runs/reports/hsd_lane_signoff_run17.txt``).
+
+A top built on the lane views of the first lane database (top run 17a)
+passed ``slack`` in an ``--only`` run (setup +0.102 ns, hold +0.039 ns)
+and was not used further. Top run 17 was built from synthesis on the
+views of the final lane (flow of ``6bf4045``).
+
+Top run 17 went from synthesis to GDS in about 55 minutes (8 threads).
+Its whole sign-off, ``signoff run signoff/hsd.toml -j 6 --record``, gave
+``SIGNOFF PASS hsd``, 31 checks, setup +0.099 ns, hold +0.039 ns,
+64.42 mW, with ``levels`` reading lane run 17's report
+(``runs/reports/hsd_signoff_run17.txt``). The own checks of
+``scripts/signoff.sh`` ran beside it with the same commands
+(``runs/reports/own_checks_run17.txt``): the clock check, scan on both
+final netlists, phase and registers on the final netlists and the
+four-state check pass; utilization fails as before (49.9%), and flat
+timing fails setup by 0.062 ns at the slow corner from ``tap3_data[5]``
+into lane 3, through a 2.01 ns delay cell (``hold6489``) that the top's
+tree stage put behind the port and a 0.99 ns port buffer. In run 16 the
+same kind of path, ``tap1_data[0]`` into lane 1, had passed by 0.015 ns.
+Both are in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane run 16 / top run 16 (``cc61a13``)
+     - lane run 17 / top run 17 (``6c71780``)
+   * - lane synthesis cells
+     - 18,283
+     - 18,128
+   * - lane setup, hold (sign-off)
+     - +0.716 ns, +0.059 ns
+     - +0.747 ns, +0.059 ns
+   * - lane power
+     - 14.11 mW
+     - 14.19 mW
+   * - top setup, hold (sign-off)
+     - +0.106 ns, +0.054 ns
+     - +0.099 ns, +0.039 ns
+   * - block power
+     - 63.66 mW
+     - 64.42 mW
+   * - placed standard cells
+     - 24,145 a lane, 10,519 top, 107,099 block
+     - 24,126 a lane, 10,861 top, 107,365 block
+   * - flat timing, slow setup / fast hold
+     - +0.015 / +0.033 ns
+     - -0.062 / +0.014 ns
+   * - clock check, worst spread / crossing skew (slow)
+     - 0.469 / -0.674 ns
+     - 0.496 / +0.614 ns

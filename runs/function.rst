@@ -310,3 +310,12 @@ frame carries ``seq_first``, which a lane takes whatever ``cut`` holds and
 which clears it. A start without ``seq_first`` follows only a start of the
 same frame. No test can tell the mutant from the design, so none was
 added.
+
+The lane's draw in the whole sign-off of lane run 17
+(``runs/reports/hsd_lane_signoff_run17.txt``) passed with 93.3% over all
+modules and 85.0% in control logic, and four survivors of the kinds
+discussed above: 1 (``done`` stuck at 1 in the found flag), 20
+(``column_zero`` without reset), 108 (``column_zero`` inverted while the
+lane is disabled) and 110 (``stat_sof`` without reset). ``column_zero`` matters
+only while a strip runs, and each strip start sets it; the other two
+change a lane port only where its value is not specified, as above.

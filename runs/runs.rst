@@ -418,6 +418,50 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - 0
      - n/a
      - :doc:`frame_repair`
+   * - lane-17a
+     - hsd_lane
+     - RTL of ``6c71780``, flow of ``1292db2``
+     - GDS; whole sign-off failed ``slack``: hold -0.006 ns at ``u_window.upper_right[226]/D`` (fast), left by the ECO round's reroute
+     - +0.748 (sign-off)
+     - 0
+     - -0.006 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - :doc:`frame_repair`
+   * - lane-17
+     - hsd_lane
+     - lane-17a with the ECO stage's second round (flow of ``6bf4045``)
+     - GDS, views; whole sign-off ``SIGNOFF PASS``, 30 checks
+     - +0.747 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - :doc:`frame_repair`
+   * - top-17a
+     - hsd
+     - RTL of ``6c71780``, flow of ``1292db2``, lane-17a views
+     - GDS; ``--only slack`` passed (setup +0.102, hold +0.039); not used
+     - +0.102 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - n/a
+     - n/a
+     - :doc:`frame_repair`
+   * - top-17
+     - hsd
+     - flow of ``6bf4045``, lane-17 views
+     - GDS; whole sign-off ``SIGNOFF PASS``, 31 checks; own checks pass but flat timing (setup -0.062 ns) and utilization
+     - +0.099 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - :doc:`frame_repair`
 
 Function runs (bench, mutants) are in :doc:`function`. ``notes_flow.md``
 keeps the raw notes of the first flow runs: commands, stage times and

@@ -2,32 +2,32 @@ name,figure,value
 hsd,bench_points_per_second,2.90023e+07
 hsd,bench_sustained_from_ns,400593
 hsd,bench_sustained_to_ns,541824
-hsd,cell_area_um2,216616
+hsd,cell_area_um2,223030
 hsd,core_area_um2,1.02939e+07
 hsd,die_area_um2,1.03646e+07
-hsd,excepted_endpoints,1952
+hsd,excepted_endpoints,1966
 hsd,exceptions,16
-hsd,hold_slack_ns,0.054096
+hsd,hold_slack_ns,0.038666
 hsd,max_delays_ns,8.62
 hsd,period_ns,8.62
-hsd,power_mw,63.664
-hsd,setup_slack_ns,0.10601
-hsd,synth_cells,7292
-hsd,timed_endpoints,9366
-hsd,wire_length_um,1.48374e+06
+hsd,power_mw,64.4214
+hsd,setup_slack_ns,0.099142
+hsd,synth_cells,7179
+hsd,timed_endpoints,9384
+hsd,wire_length_um,1.49371e+06
 hsd_lane,bench_points_per_second,2.90023e+07
 hsd_lane,bench_sustained_from_ns,400593
 hsd_lane,bench_sustained_to_ns,541824
-hsd_lane,cell_area_um2,448228
+hsd_lane,cell_area_um2,448904
 hsd_lane,core_area_um2,1.98906e+06
 hsd_lane,die_area_um2,2.01317e+06
 hsd_lane,excepted_endpoints,2052
 hsd_lane,exceptions,8
-hsd_lane,hold_slack_ns,0.059277
+hsd_lane,hold_slack_ns,0.059047
 hsd_lane,max_delays_ns,8.62
 hsd_lane,period_ns,8.62
-hsd_lane,power_mw,14.1069
-hsd_lane,setup_slack_ns,0.715981
-hsd_lane,synth_cells,18283
-hsd_lane,timed_endpoints,16730
-hsd_lane,wire_length_um,1.59328e+06
+hsd_lane,power_mw,14.1884
+hsd_lane,setup_slack_ns,0.747044
+hsd_lane,synth_cells,18128
+hsd_lane,timed_endpoints,16736
+hsd_lane,wire_length_um,1.60612e+06

@@ -27,9 +27,9 @@ ADDED_KINDS = [
     ("spare", r"^spare_"),
     ("clock tree", r"^(clkbuf_|clkload\d|delaybuf_|clk_(core|half|qtr)_(root|trunk|branch|local|delay|trim|balance|port|u_lane)"
                    r"|calibration_clock_|fifo_entry\d+_(leaf|level))"),
-    ("hold delay", r"^(hold\d|eco_hold_|eco_reg_|cts_macro_hold_|eco_listed_|hsd_eco_slew_)"),
+    ("hold delay", r"^(hold\d|eco\d*_hold_|eco\d*_reg_|cts_macro_hold_|eco\d*_listed_|hsd_eco_slew_)"),
     ("port buffer", r"^(input\d|output\d|scan_(in|out)\d_buffer)"),
-    ("repair buffer", r"^(place\d|wire\d|max_cap\d|load_slew\d|fanout\d|rebuffer\d|split\d|max_length\d|eco_load_|hsd_eco_drive_)"),
+    ("repair buffer", r"^(place\d|wire\d|max_cap\d|load_slew\d|fanout\d|rebuffer\d|split\d|max_length\d|eco\d*_load_|hsd_eco_drive_)"),
 ]
 UNIT_KINDS = ("tie", "hold delay", "repair buffer")
 

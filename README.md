@@ -12,136 +12,101 @@ copies of `hsd_lane` (four 512 x 64 SRAMs each) around the top `hsd` (two
 1024 x 32 SRAMs), with `clk_half` and `clk_qtr` from an on-block divider
 and an asynchronous AHB-Lite register port.
 
-![hsd routed](doc/images/hsd_routed.png)
+![hsd routed](doc/images/hsd_routed_run17.png)
 
-The routed top: the four lanes (grey, west to east) with a 30 um channel
-at each side, the two calibration macros in the centre, the divider,
-sequencer and bridge at the south centre and the merge, FIFO and AHB slave
-at the north. The routed lane is
-[doc/images/hsd_lane_routed.png](doc/images/hsd_lane_routed.png): banks at
-its north and south edges facing the logic band, the stack capture
-registers (orange) along their pin rows. Both pictures are drawn by
-`scripts/layout_picture.py` from the final databases of the runs named
-below.
+The routed top of run 17: the four lanes (grey, west to east) with a 30 um
+channel at each side, the two calibration macros in the centre, the
+divider, sequencer and bridge at the south centre and the merge, FIFO and
+AHB slave at the north. The routed lane of run 17 is
+[doc/images/hsd_lane_routed_run17.png](doc/images/hsd_lane_routed_run17.png):
+banks at its north and south edges facing the logic band, the stack
+capture registers (orange) along their pin rows. Both pictures are drawn
+by `scripts/layout_picture.py` from the final databases.
 
-**Status.** Release 1.1 (`237699e`) is the last release: lane run 9 and
-top run 10 give `SIGNOFF PASS` at both levels in whole and release runs,
-with every own check, rebuilt by one `make signoff` from a clean clone
-([runs/release.rst](runs/release.rst)). `main` holds release 1.2's power
-and area recovery and, on top of it, the repair of three frame faults
-(below). Both levels of that build are signed off, but the release runs
-of 1.2 (`signoff run --release`, `make handoff` and the release record)
-have not been run, so no release newer than 1.1 exists.
+**Status.** Release 1.1 (`237699e`) is the last release. `main` holds
+release 1.2: the power and area recovery and the frame handling described
+below. Both levels of its build, lane run 17 and top run 17, are signed
+off (`SIGNOFF PASS` in whole runs). The release runs of 1.2 (`signoff run
+--release`, `make handoff` and the release record) have not been run, so
+no release newer than 1.1 exists.
 
-## Frame fault repair (lane run 16, top run 16)
+## Release 1.2 on main
 
-Three faults of the frame handling gave wrong result words with no status
-bit on the RTL of release 1.2 as laid out in runs 15
-([runs/frame_repair.rst](runs/frame_repair.rst)):
-
-- A misplaced start of frame let the new frame's strip 0 overwrite ring
-  slot 0 while the strip in progress still read it. The lane now ends
-  that strip at its own misplaced start of frame, and the merge drops
-  rounds with lanes missing.
-- After a dropped or cut frame, a lane's report of the old frame's last
-  strip counted as strip 0 of the next frame. Reports within 64 cycles of
-  the lane's start of frame are no longer counted after the counts are
-  cleared.
-- `FRAME`, `INDEX` and `PEAK_MIN` were copied from the AHB registers up to
-  48 `clk_core` cycles after the `CTRL` write. They are now taken at the
-  `CTRL` write that sets `ENABLE`, into `hclk` run copies under a
-  four-phase enable handshake.
-
-The RTL changed at `cc61a13`, and both levels were built again from an
-empty build folder. Three flow faults showed on the way and are fixed, so
-the signed-off build is on the flow of `f83d80a`: global route of the top
-stopped on a non-default rule of the `hclk` tree over a calibration
-macro's edge (the `hclk` tree now has none); the lane's views had been
-written with no wire delay inside the lane, because the views session's
-extraction was not annotated (the lane's latency and clock-to-output read
-about 0.45 ns and 0.6 ns short at the slow corner); and the gap fill left
-the top's row segments in its channels and bands empty but one per height,
-which the top's `drc` showed as 18 well and implant markers. No ECO or
-metal-change script of the earlier layout is carried over: both levels'
-ECO stages are part of the flow and ran again.
-
-The frame testbench `tb/hsd_frame_tb.sv` and the lane's
-`tb/hsd_lane_frame_tb.sv` (`scripts/frame_check.sh`, seven runs) fail on
-the RTL before the repair and pass after it, and five deliberate faults
-in `tests/faults/` are caught by them under `signoff`'s `faults` check.
-The specification now gives a minimum reset length of 110 ns, and the
-reset runs of `tb/hsd_reset_tb.sv`, which `scripts/gen_reset_bench.sh`
-writes from the locked bench, use it. The locked benches `tb/hsd_tb.sv`,
-`tb/hsd_phase_tb.sv` and `tb/hsd_xprop_tb.sv` keep release 1.1's 80 ns.
-
-Figures of lane run 16 and top run 16, one build from the RTL of
-`cc61a13` and the flow of `f83d80a` (records up to the commit that carries
-this text), from the whole sign-off runs recorded in `runs/signoff.csv` and
-the own checks on the same databases:
-
-| target | measured | source |
-|---|---|---|
-| lane sign-off | `SIGNOFF PASS hsd_lane`, 30 checks; setup +0.716 ns, hold +0.059 ns | whole `signoff run --record` |
-| top sign-off | `SIGNOFF PASS hsd`, 31 checks; setup +0.106 ns, hold +0.054 ns | whole `signoff run --record` |
-| lane power (release 1.2 goal 26.5 mW) | 14.11 mW | lane sign-off |
-| block power (release 1.2 goal 114 mW) | 63.66 mW | top sign-off |
-| placed standard cells (release 1.2 target 120,000) | 107,099: 24,145 a lane, 10,519 top | `scripts/size_report.py` |
-| flat timing | passes: setup +0.015 ns slow (tap input into lane 1), hold +0.033 ns fast, both modes | own check |
-| clock check (5.1 ns, 0.7 ns, lane window) | passes: insertion 3.448 ns, spread 0.469 ns, crossing skew -0.674 ns slow | own check |
-| scan, phase and registers on the final netlists, four-state, deliberate faults | pass | own checks |
-| lane utilization (53% +- 2) | 49.9% in the frozen outline: open, in `signoff/pending` | own check |
-| function | frame, register, seam and reset runs pass on the RTL; mutants: top one survivor, lane five, each with its reason in [runs/function.rst](runs/function.rst) | CI, sign-off |
-
-The own checks' report is
-[runs/reports/own_checks_run16.txt](runs/reports/own_checks_run16.txt).
-
-![hsd run 16](doc/images/hsd_routed_run16.png)
-
-Top run 16 (left to right: lanes 0 to 3, the calibration macros in the
-centre). Lane run 16 is
-[doc/images/hsd_lane_routed_run16.png](doc/images/hsd_lane_routed_run16.png).
-
-## Release 1.2 work on main
-
-Release 1.2 is the block's first power and area recovery, with the
-function, ports, outline and floorplan of release 1.1:
+Release 1.2 has the ports, outline and floorplan of release 1.1.
 
 - Clock gates behind `hsd_clock_gate`, test enable `scan_enable`: 56 in a
   lane over 2,752 of its 3,643 flops (each coefficient, edge-ring word,
   window stack and bank's capture registers) and 28 in the top over 1,281
   flops (each FIFO entry, AHB register and bridge hold group), with the
-  recirculating multiplexers taken out. The reason is release 1.1's power
-  report, read in [runs/recovery.rst](runs/recovery.rst).
-- The register bench for DR13 (`scripts/registers_check.sh`) and the lane
-  seam bench. The register bench found that AHB writes to 0x300 to 0x3FC
-  reached lanes 0 and 1, against `doc/interface.rst`; the decode is fixed.
+  recirculating multiplexers taken out
+  ([runs/recovery.rst](runs/recovery.rst)).
+- Frame handling ([doc/plan.rst](doc/plan.rst), Strip sequencing and
+  Bridge; [doc/interface.rst](doc/interface.rst), Tap stream and Enable):
+  - A lane ends its strip in progress at its own misplaced start of frame.
+    It takes no strip start at the end of that superpixel period, with or
+    without `seq_first`, and after it only a start with `seq_first`. The
+    merge drops rounds with lanes missing, so every point that is sent
+    belongs to its own frame.
+  - After the strip counts are cleared for a new frame, a lane's strip
+    report within 64 cycles of its start of frame is not counted.
+  - `FRAME`, `INDEX` and `PEAK_MIN` are taken at the `CTRL` write that sets
+    `ENABLE`, into `hclk` run copies under a four-phase handshake of their
+    own. `ENABLE` crosses as a separate level, so the decoder stops at the
+    third `clk_core` edge after a clear (the fourth when the synchronizer
+    resolves late), however the `CTRL` writes are spaced. A start of frame
+    is taken when it arrives at least 20 cycles after `ENABLE` is set and
+    at least 53 cycles after it was last cleared.
+- Register decode: AHB writes to 0x300 to 0x3FC reach no lane.
 - Flow: the lane's tree from `sg13g2_buf_4`/`buf_8`, the lane outline
   frozen at release 1.1's, gated groups balanced to their clock's ungated
   registers, shared tie cells (at most 8 pins within 32 um), decaps placed
   before detailed routing, antenna values on the pins of the lane and
   hand-off abstracts, the top's hold repair at 0.05 ns with its output
   ports left to the ECO stage ([runs/flow_cells.rst](runs/flow_cells.rst)),
-  the lane's ECO in pin name order, and the top's `clk_qtr` tree with its
-  FIFO subtrees built again and its local root matched on the extraction
-  ([runs/recovery.rst](runs/recovery.rst)).
-- The clock check reports every gated sink against 5.1 ns, and flat timing
-  the lane result to merge path (DR14).
+  the lane's ECO in two rounds, the top's `clk_qtr` tree with its FIFO
+  subtrees built again and its local root matched on the extraction
+  ([runs/recovery.rst](runs/recovery.rst)), no non-default rule on the
+  `hclk` tree, lane views written from an annotated extraction (checked,
+  FLW-0995), and gap fill in every row segment. Every ECO is a stage of
+  the flow; there is no stand-alone ECO or metal-change script.
+- Tests: the register bench for DR13 (`scripts/registers_check.sh`), the
+  lane seam bench, and the frame benches `tb/hsd_frame_tb.sv` and
+  `tb/hsd_lane_frame_tb.sv` (`scripts/frame_check.sh`, nine runs, with
+  seven deliberate faults in `tests/faults/`). Every reset of the benches
+  is held for 110 ns, the specification's minimum.
 
-Runs 14 and 15 (flow of `c5fd65f`, RTL before the repair) had given
-`SIGNOFF PASS hsd_lane`, 20 passing top checks in an `--only` run, 63.82 mW
-for the block and 109,391 placed cells; their records are in
-[runs/recovery.rst](runs/recovery.rst).
+Figures of lane run 17 and top run 17, one build from the RTL of
+`6c71780` and the flow of `6bf4045`, from the whole sign-off runs recorded
+in `runs/signoff.csv` and the own checks on the same databases (records in
+[runs/frame_repair.rst](runs/frame_repair.rst), figures up to the commit
+that carries this text):
+
+| target | measured | source |
+|---|---|---|
+| lane sign-off | `SIGNOFF PASS hsd_lane`, 30 checks; setup +0.747 ns, hold +0.059 ns | whole `signoff run --record` |
+| top sign-off | `SIGNOFF PASS hsd`, 31 checks; setup +0.099 ns, hold +0.039 ns | whole `signoff run --record` |
+| lane power (release 1.2 goal 26.5 mW) | 14.19 mW | lane sign-off |
+| block power (release 1.2 goal 114 mW) | 64.42 mW | top sign-off |
+| placed standard cells (release 1.2 target 120,000) | 107,365: 24,126 a lane, 10,861 top | `scripts/size_report.py` |
+| flat timing | fails: setup -0.062 ns slow, from `tap3_data[5]` into lane 3 through a 2.01 ns hold delay cell at the top; hold +0.014 ns fast, both modes | own check, open |
+| clock check (5.1 ns, 0.7 ns, lane window) | passes: insertion 3.806 ns (`clk_qtr`, slow), `hclk` 1.576 ns; spread 0.496 ns; crossing skew +0.614 ns slow; lane windows -0.058 to -0.024 ns slow | own check |
+| scan on both final netlists, phase and registers on the final netlists, four-state | pass | own checks |
+| lane utilization (53% +- 2) | 49.9% in the frozen outline: open, in `signoff/pending` | own check |
+| frame runs | nine runs pass, 338,264 words compared; seven deliberate faults caught | `scripts/frame_check.sh`, sign-off `faults` |
+| mutants | top 86.7% and 90.0% in control (survivors 20 and 102); lane 93.3% and 85.0% (survivors 1, 20, 108 and 110) | sign-off, reasons in [runs/function.rst](runs/function.rst) |
+
+The own checks' report is
+[runs/reports/own_checks_run17.txt](runs/reports/own_checks_run17.txt).
 
 ## RTL freeze
 
-The RTL is frozen at commit `7597bde`, after the last changes that the
-layout runs and the second review of the plan called for (DR10 to DR12 in
-[doc/design_review.rst](doc/design_review.rst)). A later change to `rtl/`
-needs a reason from a report, a review or a failing test, given in its
-commit and in `runs/`. Coverage and mutants run in CI on every landing.
-Since then the RTL has changed for release 1.2's clock gates (the power
-report, [runs/recovery.rst](runs/recovery.rst)) and for the three frame
-faults (failing tests, [runs/frame_repair.rst](runs/frame_repair.rst)).
+The RTL was frozen at commit `7597bde` for release 1.1 (DR10 to DR12 in
+[doc/design_review.rst](doc/design_review.rst)). A change to `rtl/` needs
+a reason from a report, a review or a failing test, given in its commit
+and in `runs/`. Release 1.2 changed it for the clock gates (the power
+report, [runs/recovery.rst](runs/recovery.rst)) and for the frame handling
+(failing tests, [runs/frame_repair.rst](runs/frame_repair.rst)). Coverage
+and mutants run in CI on every landing.
 
 
 ## Targets and results of release 1.1
@@ -187,7 +152,7 @@ same build.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `hsd.sv` and `hsd_lane.sv` are the two levels |
 | `model/` | bit-exact reference model and the generators of `tests/cases/` |
-| `tb/` | top-level testbench (locked) and its generated copy with 110 ns resets, the register, lane seam and frame fault benches, the divider phase bench, the four-state check and the scan shift bench |
+| `tb/` | top-level testbench (locked), the register, lane seam and frame benches, the divider phase bench, the four-state check and the scan shift bench |
 | `tests/cases/` | generated bench inputs and expected results; `tests/faults/` deliberate faults that the own checks must catch |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library: `common/`, and per block setup, floorplan, pins, macros, power grid, clock and ECO files |
@@ -206,7 +171,7 @@ is installed by the project.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks (design, bench, coverage, mutants) at both levels, the lane through global placement with its checks, `signoff --early` at both levels, the phase, register, frame and four-state checks, each with its deliberate fault, and the generated reset bench against its generator |
+| `make ci` | the test command: function checks (design, bench, coverage, mutants) at both levels, the lane through global placement with its checks, `signoff --early` at both levels, the phase, register, frame and four-state checks, each with its deliberate fault |
 | `make lane`, `make top` | each level to GDS; the lane also writes its abstract and timing views, one corner a session |
 | `make lane-route`, `make top-route` | a level through clock tree, global and detailed route and the ECO stage (at the top also the trunk trim) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, clock insertion and skew, utilization and channels, scan shift on both final netlists, the phase check on the final netlists and the four-state check, and the deliberate faults of the final-layout checks (hours, outside CI) |
@@ -234,27 +199,25 @@ notes and [runs/handoff.rst](runs/handoff.rst) the hand-off runs.
 
 ## Open items
 
-`signoff/pending` lists one item: the lane utilization, which the frozen
-outline of release 1.2 and the floorplan check's 53% +- 2 cannot both meet
-(49.9% placed). The block's power goal passed in top run 16's whole
-sign-off and left the list. The release runs of 1.2 (`signoff run
---release`, `make handoff`, the release record) have not been run on this
-build.
+`signoff/pending` lists the project's own checks that fail on the
+signed-off build; `signoff` itself passes at both levels.
 
-- Flat setup at the slow corner is +0.015 ns, on `tap1_data[0]` into lane 1
-  through a 2 ns hold delay cell that the tree stage's hold repair put
-  behind the port with both corners loaded; the path keeps about 1.3 ns of
-  hold slack at the fast corner. Repairing hold one corner a session in the
-  tree stage, as the ECO stage already measures it, would free that margin.
-- The worst crossing skew is -0.674 ns at the slow corner, from
-  `u_bridge.core_enable` (clk_core) to the clock pin of the clk_qtr gate of
-  `qtr_index`, 0.026 ns inside the limit.
+- Lane utilization: the frozen outline of release 1.2 and the floorplan
+  check's 53% +- 2 cannot both be met (49.9% placed).
+- Flat timing: setup -0.062 ns at the slow corner, from `tap3_data[5]` into
+  lane 3, through a 2.01 ns delay cell (`hold6489`) that the top's tree
+  stage put behind that port, and a port buffer of 0.99 ns. That stage
+  repairs hold with both corners loaded, which the kit's flow notes name as
+  a cause of hold repair that sign-off, one corner at a time, does not
+  need; that this is the cause here was not confirmed. `signoff`, which times the top on the lane's Liberty views,
+  passes the same path. The mend is a hold repair one corner a session in
+  the tree stage, as the ECO stage already measures it, and a top rebuilt
+  from that stage; it was not run.
+- The release runs of 1.2 (`signoff run --release`, `make handoff`, the
+  release record) have not been run on this build.
 - The trunk trim (`flow/hsd/trunk_trim.tcl`) measures and moves the lanes at
   the slow corner only, with a step of 0.148 ns taken from top run 9. The
   fast corner is judged afterwards by the ECO stage's measurement and the
-  own clock check (-0.017 to +0.022 ns on top run 16).
+  own clock check.
 - The trim's routing steps repeat those of `flow/common/eco.tcl`, which the
   lane's stage stamps also read; sharing them would rebuild the lane.
-- The lane views of builds before run 16 were written by a session whose
-  extraction was not annotated on this machine; whether the earlier builds'
-  views had the same gap was not checked, since their logs are gone.
