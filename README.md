@@ -193,8 +193,8 @@ generated from `clk_core`), the netlist with the antenna diodes, SPEF per
 corner, and the SDC of both modes, and the same LEF and Liberty for the
 lane. `scripts/compare_views.sh` then times the block's Liberty model
 against flat timing of the final netlists at the tap, result stream and
-AHB-Lite ports and fails past its tolerance (`VIEWS PASS` on the final
-build). [doc/integration.rst](doc/integration.rst) holds the integration
+AHB-Lite ports and fails past its tolerance (`VIEWS PASS` on release
+1.1's build; not run on runs 17). [doc/integration.rst](doc/integration.rst) holds the integration
 notes and [runs/handoff.rst](runs/handoff.rst) the hand-off runs.
 
 ## Open items
