@@ -176,9 +176,11 @@ if { [env_var_exists_and_non_empty HSD_MACRO_HOLD_MARGIN] } {
 # Input hold cells behind the port buffers
 # The repair puts an input's hold delay cells between the port and its port buffer, in the pin row. Lane run 11 had
 # about 30 there, and global route overflowed in the lane's pin gap. Each such chain is moved behind the port buffer,
-# beside the registers that it feeds, with the same cells on the same path.
+# beside the pins that it feeds, with the same cells on the same path. A standard cell's place stands for its pin; a
+# hardened block's place is its corner, up to 1.6 mm from the pin at the top, so a block's pin gives its own place.
 set block [ord::get_db_block]
 set moved 0
+set at_block 0
 foreach bterm [$block getBTerms] {
   set port_net [$bterm getNet]
   if { $port_net eq "NULL" || [$bterm getIoType] ne "INPUT" } {
@@ -216,7 +218,14 @@ foreach bterm [$block getBTerms] {
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $chain_out
-    lassign [[$iterm getInst] getLocation] x y
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      incr at_block
+      set box [$iterm getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    } else {
+      lassign [[$iterm getInst] getLocation] x y
+    }
     lappend xs $x
     lappend ys $y
   }
@@ -227,7 +236,7 @@ foreach bterm [$block getBTerms] {
   }
   incr moved
 }
-utl::info FLW 957 "$moved input hold chains moved behind their port buffers"
+utl::info FLW 957 "$moved input hold chains moved behind their port buffers, $at_block of their loads at a block's pin"
 
 detailed_placement
 check_placement -verbose
