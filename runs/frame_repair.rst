@@ -321,7 +321,8 @@ timing fails setup by 0.062 ns at the slow corner from ``tap3_data[5]``
 into lane 3, through a 2.01 ns delay cell (``hold6489``) that the top's
 tree stage put behind the port and a 0.99 ns port buffer. In run 16 the
 same kind of path, ``tap1_data[0]`` into lane 1, had passed by 0.015 ns.
-Both are in ``signoff/pending``.
+Both are in ``signoff/pending``. Top run 18 mends the flat timing failure
+(:doc:`tap_hold`).
 
 .. list-table::
    :header-rows: 1

@@ -462,6 +462,17 @@ slack at the same point. Area is standard-cell area in um\ :sup:`2`.
      - 0
      - n/a
      - :doc:`frame_repair`
+   * - top-18
+     - hsd
+     - flow of ``44d753f`` from the tree stage, lane-17 views (lane tree database unchanged, its sign-off repeated: ``SIGNOFF PASS``, 30 checks)
+     - GDS; whole sign-off ``SIGNOFF PASS``, 31 checks; own checks pass, flat timing among them (setup +0.742 ns), but utilization
+     - +1.553 (sign-off)
+     - 0
+     - +0.038 (sign-off)
+     - 0
+     - 0
+     - 219,802
+     - :doc:`tap_hold`
 
 Function runs (bench, mutants) are in :doc:`function`. ``notes_flow.md``
 keeps the raw notes of the first flow runs: commands, stage times and

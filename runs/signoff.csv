@@ -2,19 +2,19 @@ name,figure,value
 hsd,bench_points_per_second,2.90023e+07
 hsd,bench_sustained_from_ns,400593
 hsd,bench_sustained_to_ns,541824
-hsd,cell_area_um2,223030
+hsd,cell_area_um2,219802
 hsd,core_area_um2,1.02939e+07
 hsd,die_area_um2,1.03646e+07
-hsd,excepted_endpoints,1966
+hsd,excepted_endpoints,1990
 hsd,exceptions,16
-hsd,hold_slack_ns,0.038666
+hsd,hold_slack_ns,0.038247
 hsd,max_delays_ns,8.62
 hsd,period_ns,8.62
-hsd,power_mw,64.4214
-hsd,setup_slack_ns,0.099142
+hsd,power_mw,63.7685
+hsd,setup_slack_ns,1.55329
 hsd,synth_cells,7179
-hsd,timed_endpoints,9384
-hsd,wire_length_um,1.49371e+06
+hsd,timed_endpoints,9396
+hsd,wire_length_um,1.39288e+06
 hsd_lane,bench_points_per_second,2.90023e+07
 hsd_lane,bench_sustained_from_ns,400593
 hsd_lane,bench_sustained_to_ns,541824

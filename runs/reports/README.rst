@@ -33,3 +33,17 @@ with ``--record`` (SIGNOFF PASS). From top run 13:
 ``hsd_signoff_run13_partial.txt`` is the printed result of its
 ``signoff run --only`` (bench figures and notes on coverage cut), and
 ``flat_timing_run13.txt`` the summary lines of the own flat timing.
+
+From release 1.2's frame repair (lane run 17, top runs 17 and 18):
+``hsd_lane_signoff_run17.txt`` and ``hsd_signoff_run17.txt`` are the printed
+results of the whole ``signoff run --record`` of each level, as printed.
+``own_checks_run17.txt`` holds the own checks of ``scripts/signoff.sh`` on
+those databases. ``hsd_lane_signoff_run17_repeat.txt`` is lane run 17's
+whole sign-off repeated on ``44d753f``. ``hsd_signoff_run18.txt`` and
+``own_checks_run18.txt`` are the same for top run 18, with the deliberate
+faults of ``make own-checks-catch`` at the end. ``tap_hold_probe.txt`` is
+the output of ``scripts/probes`` on the tree and final databases of top
+runs 17 and 18 and lane run 17. The pictures
+``doc/images/hsd_lane_routed_run17.png`` and
+``doc/images/hsd_routed_run18.png`` are drawn by
+``scripts/layout_picture.py`` from those final databases.

@@ -4,7 +4,8 @@
 #
 # For each cell named hold*, *macro_hold* or eco*, the Manhattan distances in um from its place to its farthest load
 # pin and to its driver's pin or input port, and the detour: their sum less the distance from that driver to that
-# load. Largest detour first. A cell on the straight way between its pins has none.
+# load. Largest detour first. A cell on the straight way between its pins has none. Last, the delay cells in front of
+# each group of output ports, counted back from the port through buffers and delay cells.
 import sys
 
 import odb
@@ -53,3 +54,25 @@ for row in rows[:rows_shown]:
     print("detour %5.0f um: load %5.0f, driver %5.0f  %s %s -> %s" % row)
 for limit in (100, 500, 1000):
     print(f"detour over {limit} um: {sum(1 for row in rows if row[0] > limit)}")
+
+# Delay cells in front of the output ports
+groups = {}
+for port in block.getBTerms():
+    if port.getIoType() != "OUTPUT":
+        continue
+    group = port.getName().split("[")[0]
+    groups.setdefault(group, 0)
+    net = port.getNet()
+    while net is not None:
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if not drivers:
+            break
+        inst = drivers[0].getInst()
+        master = inst.getMaster()
+        if master.isBlock() or not master.getName().startswith(("sg13g2_buf", "sg13g2_dlygate")):
+            break
+        if master.getName().startswith("sg13g2_dlygate"):
+            groups[group] += 1
+        inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+        net = inputs[0].getNet() if inputs else None
+print("delay cells in front of outputs: " + ", ".join(f"{group} {count}" for group, count in sorted(groups.items()) if count))

@@ -12,9 +12,9 @@ copies of `hsd_lane` (four 512 x 64 SRAMs each) around the top `hsd` (two
 1024 x 32 SRAMs), with `clk_half` and `clk_qtr` from an on-block divider
 and an asynchronous AHB-Lite register port.
 
-![hsd routed](doc/images/hsd_routed_run17.png)
+![hsd routed](doc/images/hsd_routed_run18.png)
 
-The routed top of run 17: the four lanes (grey, west to east) with a 30 um
+The routed top of run 18: the four lanes (grey, west to east) with a 30 um
 channel at each side, the two calibration macros in the centre, the
 divider, sequencer and bridge at the south centre and the merge, FIFO and
 AHB slave at the north. The routed lane of run 17 is
@@ -25,10 +25,12 @@ by `scripts/layout_picture.py` from the final databases.
 
 **Status.** Release 1.1 (`237699e`) is the last release. `main` holds
 release 1.2: the power and area recovery and the frame handling described
-below. Both levels of its build, lane run 17 and top run 17, are signed
-off (`SIGNOFF PASS` in whole runs). The release runs of 1.2 (`signoff run
---release`, `make handoff` and the release record) have not been run, so
-no release newer than 1.1 exists.
+below. Both levels of its build give `SIGNOFF PASS` in whole runs: lane
+run 17 (its sign-off repeated on `44d753f`) and top run 18. The design is
+not signed off, because one of the project's own checks, lane
+utilization, fails and stands in `signoff/pending` (Open items). The
+release runs of 1.2 (`signoff run --release`, `make handoff` and the
+release record) have not been run, so no release newer than 1.1 exists.
 
 ## Release 1.2 on main
 
@@ -67,7 +69,9 @@ Release 1.2 has the ports, outline and floorplan of release 1.1.
   subtrees built again and its local root matched on the extraction
   ([runs/recovery.rst](runs/recovery.rst)), no non-default rule on the
   `hclk` tree, lane views written from an annotated extraction (checked,
-  FLW-0995), and gap fill in every row segment. Every ECO is a stage of
+  FLW-0995), gap fill in every row segment, and each input's hold chain
+  placed beside the pins that it feeds, at a lane's own pin
+  ([runs/tap_hold.rst](runs/tap_hold.rst)). Every ECO is a stage of
   the flow; there is no stand-alone ECO or metal-change script.
 - Tests: the register bench for DR13 (`scripts/registers_check.sh`), the
   lane seam bench, and the frame benches `tb/hsd_frame_tb.sv` and
@@ -75,28 +79,32 @@ Release 1.2 has the ports, outline and floorplan of release 1.1.
   seven deliberate faults in `tests/faults/`). Every reset of the benches
   is held for 110 ns, the specification's minimum.
 
-Figures of lane run 17 and top run 17, one build from the RTL of
-`6c71780` and the flow of `6bf4045`, from the whole sign-off runs recorded
-in `runs/signoff.csv` and the own checks on the same databases (records in
+Figures of lane run 17 and top run 18, one build from the RTL of
+`6c71780`: the lane on the flow of `6bf4045`, and the top from its tree
+stage on the flow of `44d753f`, where the lane's tree database comes out
+the same byte for byte. They come from the whole sign-off runs recorded in
+`runs/signoff.csv` and from the own checks on the same databases (records
+in [runs/tap_hold.rst](runs/tap_hold.rst) and
 [runs/frame_repair.rst](runs/frame_repair.rst), figures up to the commit
 that carries this text):
 
 | target | measured | source |
 |---|---|---|
-| lane sign-off | `SIGNOFF PASS hsd_lane`, 30 checks; setup +0.747 ns, hold +0.059 ns | whole `signoff run --record` |
-| top sign-off | `SIGNOFF PASS hsd`, 31 checks; setup +0.099 ns, hold +0.039 ns | whole `signoff run --record` |
+| lane sign-off | `SIGNOFF PASS hsd_lane`, 30 checks; setup +0.747 ns, hold +0.059 ns (run on `6bf4045`, repeated on `44d753f` with the same figures) | whole `signoff run --record` |
+| top sign-off | `SIGNOFF PASS hsd`, 31 checks; setup +1.553 ns, hold +0.038 ns | whole `signoff run --record` |
 | lane power (release 1.2 goal 26.5 mW) | 14.19 mW | lane sign-off |
-| block power (release 1.2 goal 114 mW) | 64.42 mW | top sign-off |
-| placed standard cells (release 1.2 target 120,000) | 107,365: 24,126 a lane, 10,861 top | `scripts/size_report.py` |
-| flat timing | fails: setup -0.062 ns slow, from `tap3_data[5]` into lane 3 through a 2.01 ns hold delay cell at the top; hold +0.014 ns fast, both modes | own check, open |
-| clock check (5.1 ns, 0.7 ns, lane window) | passes: insertion 3.806 ns (`clk_qtr`, slow), `hclk` 1.576 ns; spread 0.496 ns; crossing skew +0.614 ns slow; lane windows -0.058 to -0.024 ns slow | own check |
+| block power (release 1.2 goal 114 mW) | 63.77 mW | top sign-off |
+| placed standard cells (release 1.2 target 120,000) | 107,154: 24,126 a lane, 10,650 top | `scripts/size_report.py` |
+| flat timing (not negative) | passes: setup +0.742 ns slow, +2.750 ns fast; hold +0.126 ns slow, +0.013 ns fast (functional); shift mode setup +3.066 ns slow, hold +0.013 ns fast | own check |
+| clock check (5.1 ns, 0.7 ns, lane window) | passes: insertion 3.845 ns (`clk_qtr`, slow), `hclk` 1.543 ns; spread 0.510 ns; crossing skew +0.679 ns slow; lane windows -0.063 to -0.046 ns slow | own check |
 | scan on both final netlists, phase and registers on the final netlists, four-state | pass | own checks |
 | lane utilization (53% +- 2) | 49.9% in the frozen outline: open, in `signoff/pending` | own check |
+| deliberate faults of the final-layout checks | all caught | `make own-checks-catch` |
 | frame runs | nine runs pass, 338,264 words compared; seven deliberate faults caught | `scripts/frame_check.sh`, sign-off `faults` |
 | mutants | top 86.7% and 90.0% in control (survivors 20 and 102); lane 93.3% and 85.0% (survivors 1, 20, 108 and 110) | sign-off, reasons in [runs/function.rst](runs/function.rst) |
 
 The own checks' report is
-[runs/reports/own_checks_run17.txt](runs/reports/own_checks_run17.txt).
+[runs/reports/own_checks_run18.txt](runs/reports/own_checks_run18.txt).
 
 ## RTL freeze
 
@@ -199,20 +207,19 @@ notes and [runs/handoff.rst](runs/handoff.rst) the hand-off runs.
 
 ## Open items
 
-`signoff/pending` lists the project's own checks that fail on the
-signed-off build; `signoff` itself passes at both levels.
+`signoff/pending` lists the project's own checks that fail on this
+build; `signoff` itself passes at both levels.
 
 - Lane utilization: the frozen outline of release 1.2 and the floorplan
   check's 53% +- 2 cannot both be met (49.9% placed).
-- Flat timing: setup -0.062 ns at the slow corner, from `tap3_data[5]` into
-  lane 3, through a 2.01 ns delay cell (`hold6489`) that the top's tree
-  stage put behind that port, and a port buffer of 0.99 ns. That stage
-  repairs hold with both corners loaded, which the kit's flow notes name as
-  a cause of hold repair that sign-off, one corner at a time, does not
-  need; that this is the cause here was not confirmed. `signoff`, which times the top on the lane's Liberty views,
-  passes the same path. The mend is a hold repair one corner a session in
-  the tree stage, as the ECO stage already measures it, and a top rebuilt
-  from that stage; it was not run.
+- The top's hold repair after the tree runs with both corners loaded.
+  Without its cells, 53 of the 173 pins on which its chains end read
+  0.22 to 0.38 ns worse at the fast corner than with the fast corner alone.
+  These pins lie on the divided clocks, and 50 of them need no cell with
+  the fast corner alone. Flat timing and sign-off pass with these cells in
+  place. The global-route stage's stock repair, also with both corners
+  loaded, puts 389 delay cells in front of `out_data` and `out_valid`.
+  Neither is changed ([runs/tap_hold.rst](runs/tap_hold.rst)).
 - The release runs of 1.2 (`signoff run --release`, `make handoff`, the
   release record) have not been run on this build.
 - The trunk trim (`flow/hsd/trunk_trim.tcl`) measures and moves the lanes at
