@@ -100,8 +100,11 @@ in place (top run 18). For these pins, two corners in one session make the
 repair pad more than sign-off needs, as the kit's flow notes describe.
 None of them is a tap input. The tree stage already leaves output ports
 out of its hold repair for the same reason (``flow/hsd/clock_match.tcl``).
-This over-padding is left as it is, and it is listed in the README's open
-items.
+This over-padding is left as it is, because it fails no check. A hold
+repair one corner a session at the tree stage would need either a session
+with the fast corner alone, where the repair no longer guards slow setup,
+or the ECO stage's per-corner lists (``flow/common/eco_measure.tcl``)
+brought forward to the tree. It is listed in the README's open items.
 
 The tap failure comes from where the cells stand.
 ``scripts/probes/hold_places.py`` measures each delay cell's detour: its

@@ -202,8 +202,9 @@ corner, and the SDC of both modes, and the same LEF and Liberty for the
 lane. `scripts/compare_views.sh` then times the block's Liberty model
 against flat timing of the final netlists at the tap, result stream and
 AHB-Lite ports and fails past its tolerance (`VIEWS PASS` on release
-1.1's build; not run on runs 17). [doc/integration.rst](doc/integration.rst) holds the integration
-notes and [runs/handoff.rst](runs/handoff.rst) the hand-off runs.
+1.1's build; not run on lane run 17 and top run 18).
+[doc/integration.rst](doc/integration.rst) holds the integration notes and
+[runs/handoff.rst](runs/handoff.rst) the hand-off runs.
 
 ## Open items
 
@@ -219,7 +220,11 @@ build; `signoff` itself passes at both levels.
   the fast corner alone. Flat timing and sign-off pass with these cells in
   place. The global-route stage's stock repair, also with both corners
   loaded, puts 389 delay cells in front of `out_data` and `out_valid`.
-  Neither is changed ([runs/tap_hold.rst](runs/tap_hold.rst)).
+  Neither is changed. Neither fails a check. A hold repair one corner a
+  session at the tree stage would need either a session with the fast
+  corner alone, which no longer guards slow setup, or the ECO stage's
+  per-corner lists brought forward to the tree
+  ([runs/tap_hold.rst](runs/tap_hold.rst)).
 - The release runs of 1.2 (`signoff run --release`, `make handoff`, the
   release record) have not been run on this build.
 - The trunk trim (`flow/hsd/trunk_trim.tcl`) measures and moves the lanes at
