@@ -627,14 +627,21 @@ Own checks
      - the RTL of ``ca2f30b`` and ``cc61a13``, and the seven patches named
        there
    * - ``scripts/xprop_check.sh``
-     - four-state Icarus run: no control output (``out_valid``,
+     - two four-state Icarus runs of the RTL, each run whatever the other
+       gives. ``tb/hsd_xprop_tb.sv``: no control output (``out_valid``,
        ``hreadyout``, ``hresp``, ``irq``, ``out_clk``) is X or Z after reset,
        and the configuration bus and the calibration macro pins change only
        in the time step of a ``clk_core`` edge, under ``rst_n`` in mid-traffic
        and ``hresetn`` in each ``hclk`` cycle of a coefficient and a
-       calibration write
+       calibration write. ``tb/hsd_tie_tb.sv``: ``scan_out[7:0]`` of ``hsd``
+       and ``scan_out[3:0]`` of each lane inside it read 0 at every change
+       and every ``clk_core`` edge from the start of the run, through both
+       resets, ``rst_n`` alone in mid-traffic, tap traffic, and scan shift at
+       25 MHz with ``test_mode`` and ``scan_enable`` high and one capture
+       edge (see Tied outputs)
      - ``tests/faults/out_valid_no_reset.patch``, and the design with
-       asynchronously asserted bridge resets (DR10, DR11)
+       asynchronously asserted bridge resets (DR10, DR11);
+       ``tests/faults/scan_out_untied.patch`` (the lane's tie removed)
    * - ``scripts/scan_check.sh``
      - shifts a pattern through every chain of a stitched netlist with
        ``test_mode`` and ``scan_enable`` high, and flags any generated reset
@@ -668,6 +675,16 @@ Own checks
        most) (``make utilization``)
      - ``tests/faults/floorplan_squeezed.py``, a lane core cut to 80% and
        lane 1 moved by 20 um (``make utilization-catches``)
+
+Tied outputs. The RTL ties ``scan_out`` low at both levels
+(:doc:`interface`, Top-level ports and Lane partition ports); the chains
+drive it only after scan insertion. Without the lane's tie,
+``scan_out[3:0]`` of ``hsd`` is undriven, and no bench but
+``tb/hsd_tie_tb.sv`` reads ``scan_out`` on the RTL: the other benches leave
+it unread, and the scan shift bench reads it on the stitched netlists only,
+where the chains drive it. In CI the tie bench passes on the RTL and fails on
+``tests/faults/scan_out_untied.patch``: ``scan_out`` of ``hsd`` reads
+``0000xxxx`` and each lane's ``xxxx`` from the first time step.
 
 ``make signoff`` runs the signoff command on both levels, then these checks
 on the final databases, the scan shift on both final netlists, the phase

@@ -54,6 +54,7 @@ step frame scripts/frame_check.sh -j 3 -w "$out/frame"
 step frame_catches_ring_sof bash -c "! scripts/frame_check.sh -j 3 -w $out/frame_fault -p tests/faults/ring_sof_kept.patch > $out/frame_fault.txt 2>&1 && grep '^FRAME FAIL' $out/frame_fault.txt"
 step xprop scripts/xprop_check.sh -w "$out/xprop"
 step xprop_catches_unreset bash -c "! scripts/xprop_check.sh -w $out/xprop_fault -p tests/faults/out_valid_no_reset.patch > $out/xprop_fault.txt 2>&1 && grep '^XPROP FAIL' $out/xprop_fault.txt"
+step xprop_catches_untied_scan bash -c "! scripts/xprop_check.sh -w $out/xprop_tie_fault -p tests/faults/scan_out_untied.patch > $out/xprop_tie_fault.txt 2>&1 && grep '^XPROP FAIL: hsd_tie_tb' $out/xprop_tie_fault.txt"
 
 wait "$flow_pid"
 cat "$out/lane_flow.step"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state Icarus run of the RTL: control outputs known after reset
+# Four-state Icarus runs of the RTL: control outputs known after reset, scan_out tied low
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -37,20 +37,30 @@ fi
 
 echo "xprop check: RTL in $rtl_dir"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-if ! iverilog -g2012 -DFUNCTIONAL -s hsd_xprop_tb -o "$work/xprop.vvp" \
-  "$root/tb/hsd_xprop_tb.sv" \
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$root/tb/cells/sg13g2_slgcp_1.v" \
-  "$rtl_dir"/*.sv 2> "$work/compile.log"; then
-  cat "$work/compile.log"
-  echo "XPROP FAIL: the bench did not compile"
-  exit 1
-fi
+sources=(
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$root/tb/cells/sg13g2_slgcp_1.v"
+  "$rtl_dir"/*.sv
+)
 
-status=0
-vvp -n "$work/xprop.vvp" | tee "$work/xprop.log" || status=$?
-if [ $status -ne 0 ] || ! grep -q "^XPROP PASS" "$work/xprop.log"; then
-  exit 1
-fi
+# Both benches run whatever the other gives: hsd_xprop_tb (control outputs after reset, bus and macro pins) and
+# hsd_tie_tb (scan_out tied low)
+failed=0
+for bench in hsd_xprop_tb hsd_tie_tb; do
+  if ! iverilog -g2012 -DFUNCTIONAL -s "$bench" -o "$work/$bench.vvp" "$root/tb/$bench.sv" "${sources[@]}" \
+    2> "$work/$bench.compile.log"; then
+    cat "$work/$bench.compile.log"
+    echo "XPROP FAIL: $bench did not compile"
+    failed=1
+    continue
+  fi
+  status=0
+  vvp -n "$work/$bench.vvp" | tee "$work/$bench.log" || status=$?
+  if [ $status -ne 0 ] || ! grep -q "^XPROP PASS" "$work/$bench.log"; then
+    echo "XPROP FAIL: $bench"
+    failed=1
+  fi
+done
+exit $failed

@@ -97,7 +97,7 @@ that carries this text):
 | placed standard cells (release 1.2 target 120,000) | 107,154: 24,126 a lane, 10,650 top | `scripts/size_report.py` |
 | flat timing (not negative) | passes: setup +0.742 ns slow, +2.750 ns fast; hold +0.126 ns slow, +0.013 ns fast (functional); shift mode setup +3.066 ns slow, hold +0.013 ns fast | own check |
 | clock check (5.1 ns, 0.7 ns, lane window) | passes: insertion 3.845 ns (`clk_qtr`, slow), `hclk` 1.543 ns; spread 0.510 ns; crossing skew +0.679 ns slow; lane windows -0.063 to -0.046 ns slow | own check |
-| scan on both final netlists, phase and registers on the final netlists, four-state | pass | own checks |
+| scan on both final netlists, phase and registers on the final netlists, four-state | pass (the four-state tie bench `tb/hsd_tie_tb.sv` came after run 18 and passes on the same RTL in CI) | own checks |
 | lane utilization (53% +- 2) | 49.9% in the frozen outline: open, in `signoff/pending` | own check |
 | deliberate faults of the final-layout checks | all caught | `make own-checks-catch` |
 | frame runs | nine runs pass, 338,264 words compared; seven deliberate faults caught | `scripts/frame_check.sh`, sign-off `faults` |
@@ -160,7 +160,7 @@ same build.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `hsd.sv` and `hsd_lane.sv` are the two levels |
 | `model/` | bit-exact reference model and the generators of `tests/cases/` |
-| `tb/` | top-level testbench (locked), the register, lane seam and frame benches, the divider phase bench, the four-state check and the scan shift bench |
+| `tb/` | top-level testbench (locked), the register, lane seam and frame benches, the divider phase bench, the four-state benches (control outputs after reset, `scan_out` tied low in the RTL) and the scan shift bench |
 | `tests/cases/` | generated bench inputs and expected results; `tests/faults/` deliberate faults that the own checks must catch |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library: `common/`, and per block setup, floorplan, pins, macros, power grid, clock and ECO files |
